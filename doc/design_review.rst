@@ -1,0 +1,158 @@
+=========================
+Obelisk-BCE design review
+=========================
+
+The plan was reviewed against the requirements before any design work. The
+review worked concrete cases through the plan and recomputed its budgets,
+and it kept only faults that it could show with a failing case. Each fault,
+the fix that went into the plan and the test or run that covers it are
+listed below. A status of planned means that the check has not been run on
+this design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 27 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A quiet carrier (samples within +/-3) rounds every product to 0. The
+       window energy, the threshold and every metric are then 0, every
+       template hits, and the hold reports a false burst every ``GUARD``\ +1
+       positions.
+     - serious
+     - A template hits only when its metric is greater than the threshold
+       and the energy is at least ``MIN_ENERGY``, which cannot be set below
+       1. The rule reaches the tiles as an all-ones threshold.
+     - Bench run ``quiet``
+     - planned
+   * - 2
+     - Templates are loaded while the engine is idle, with the tile's root
+       clock gate closed. A template bank below that gate gets no edge, and
+       the write is lost although the port acknowledges it. The same happens
+       in the fill cycles between segments.
+     - serious
+     - The template banks have their own gates, fed from the tile's clock
+       pin beside the root gate and enabled by ``tpl_we`` and
+       ``tpl_commit``.
+     - Bench run ``idle_load``
+     - planned
+   * - 3
+     - A 64-bit template is written as two 32-bit halves. A segment that
+       starts between the two writes is judged against half-old, half-new
+       templates, and a true burst falls to about a quarter of its metric.
+     - serious
+     - Writes go to a shadow bank. A commit copies the whole bank in a fill
+       cycle, and ``COMMIT_PENDING`` holds back further writes until then.
+     - Bench run ``reload``
+     - planned
+   * - 4
+     - A segment needs 321 raw samples for its 319 products. Unpacking one
+       sample a cycle costs two cycles at each segment change, 93.7 Msps
+       instead of 94.3.
+     - serious
+     - The reader unpacks from a two-beat register and prefetches, so the
+       next segment's history samples are at hand in its first cycle.
+     - Sign-off goal ``bench_segment_cycles`` (at most 319), from bench run
+       ``workload``
+     - planned
+   * - 5
+     - After a core reset, the first segment of a carrier replays history
+       from ring words not written since the reset, and the first hit on a
+       statistics key reads an unknown record.
+     - serious
+     - The first 65 samples of a carrier after a reset serve only as
+       history. A sweep of 512 addresses clears both statistics macros after
+       each core reset, and nothing starts before it ends.
+     - Four-state simulation ``scripts/xcheck_netlist.sh``. Bench run
+       ``core_reset``
+     - planned
+   * - 6
+     - With a guard of 0 or 1 the hold can release a hit every cycle or
+       two. Each update needs a read and a write, 100% to 200% of one SRAM
+       port, with no slot left for the host.
+     - serious
+     - The guard register stores at least 64. A queue of four sits in front
+       of the statistics unit, host operations share its pipeline and the
+       flush is paced.
+     - Bench run ``guard``
+     - planned
+   * - 7
+     - The tile's Metal5 straps run parallel to the Metal1 rails and never
+       cross them, so the tile grid does not reach the cells.
+     - serious
+     - Vertical Metal4 straps about every 100 um tie the rails to the
+       Metal5 straps.
+     - Tile ``signoff run`` grid and ir checks. CI unconnected-supply check
+     - planned
+   * - 8
+     - With no full-adder cell and scan flops of 63.5 um\ :sup:`2`, a tile
+       has about 0.30 mm\ :sup:`2` of cells, not 0.25, and the outline was
+       too small.
+     - minor
+     - Tiles of about 720 um and a top of about 2.98 x 2.39 mm, fixed from
+       measured areas at RTL freeze.
+     - ``scripts/utilization.tcl``
+     - planned
+   * - 9
+     - At T = 5 there are 20 templates, and a 4-bit waveform field cannot
+       hold template 19.
+     - minor
+     - The waveform field is 5 bits wide from the start, and the record is
+       the 10-bit key and 54 bits of fields.
+     - Model check ``tests/model/test_model.py`` for template 19
+     - planned
+   * - 10
+     - A reset synchronizer on a scan chain shifts a 0 into its last stage,
+       which resets its whole domain and the chain contents during shift.
+     - minor
+     - In ``test_mode`` each domain's reset comes straight from its pin.
+     - Scan shift simulation ``scripts/scan_shift.sh``
+     - planned
+
+The review found no fault in the mode names, clock periods, uncertainty or
+port budgets, in the SRAM read budget with capture registers at the pins, in
+the ring occupancy at full load, in the bit widths, or in the fit of the
+floorplan at the corrected tile size.
+
+Later changes
+=============
+
+Two cases found in a later review changed the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 27 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 11
+     - A template commit written while no samples arrive finds no fill
+       cycles of a next segment. ``COMMIT_PENDING`` stays set, and the
+       next template write waits forever, which blocks the register port.
+     - serious
+     - The commit applies at once when no window is in the tiles and no
+       segment is producing windows.
+     - Bench run ``idle_load``
+     - planned
+   * - 12
+     - A host clear ran in its own SRAM slot beside the hit updates. A hit
+       update that had read the record before the clear wrote back the old
+       count plus one, which undid the clear. A clear that had latched the
+       record before a hit's write-back then wrote 0 over it, which erased
+       that burst from both the latched record and the SRAM.
+     - serious
+     - Host read and read-and-clear are operations of the update pipeline,
+       with the same forwarding as hits. The SRAM alternates read and write
+       slots, and the 64-bit record is latched for the host's two 32-bit
+       reads.
+     - Bench run ``guard``. Statistics unit test ``tests/unit/center``
+     - planned

@@ -1,0 +1,994 @@
+=========================
+Obelisk-BCE specification
+=========================
+
+Obelisk-BCE is the burst census engine of a satellite hub traffic monitor.
+It watches the 16 MF-TDMA return carriers that leave the channelizer, finds
+DVB-RCS2 bursts by their unique words without a burst time plan, and keeps
+one record per carrier and slot, which it also sends to the host DMA. It is
+built on IHP SG13G2 for a ``core_clk`` of 117.5 MHz (8.51 ns) and is hardened
+in two levels. The correlator tile ``bce_tile`` is hardened once and placed
+four times. The top ``bce_top`` holds the rest of the logic and six 512x64
+single-port SRAMs, about 77,000 placed cells in all.
+
+The ports and registers are specified in the Obelisk-BCE interface. This
+document describes how the engine works, derives its sizes and margins, and
+gives its floorplan, clocks and resets.
+
+
+Units
+=====
+
+Samples pass through the units in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 50 18
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - Ingress
+     - ``bce_ingress``
+     - AXI4-Stream slave, FIFO of four beats, gated by ``CTRL.RUN``
+     - flops
+   * - Feeder
+     - ``bce_feeder``
+     - Ring writer, segment scheduler, ring reader, differential products
+     - four SRAMs
+   * - Window
+     - ``bce_window``
+     - 64-product window, window energy, threshold
+     - flops
+   * - Tile (four)
+     - ``bce_tile``
+     - T templates, complex correlation, squared magnitude, threshold
+       compare
+     - flops
+   * - Center
+     - ``bce_center``
+     - Reduce of the 4T metrics to one merged hit
+     - flops
+   * - Hold
+     - ``bce_hold``
+     - Per-carrier hit hold, slot counters, flush, release queue
+     - flops
+   * - Statistics
+     - ``bce_stats``
+     - Record update, clearing sweep, host record access, output FIFO
+     - two SRAMs
+   * - Registers
+     - ``bce_regs``
+     - Configuration, counters, template load and commit
+     - flops
+   * - Register crossing
+     - ``bce_reg_cdc``
+     - ``reg_clk`` side of the register port and its synchronizers
+     - flops
+
+T is the number of templates per tile, the parameter ``TEMPLATES_PER_TILE``
+in ``bce_pkg``. Its present value is 4, which gives 16 templates. It will be
+set to 3, 4 or 5 from the cell counts of trial synthesis. T changes the size
+of the tile, the width of the metric bus and the reduce, and ``INFO.T``. The
+throughput, the record layout and the register map do not depend on it.
+
+
+Pipeline
+========
+
+The engine handles one window position per cycle. Cycle 0 is the window
+register. The merged hit is registered at cycle 9, for each tile, which is
+within the limit of 10 cycles in the Obelisk-BCE requirements, section
+Targets. The four tiles are copies of one hardened block, so the latency is
+equal by construction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 15 15
+
+   * - Cycle
+     - Register
+     - Unit
+     - Level
+   * - 0
+     - Window register: taps, threshold, valid and side band
+     - Window
+     - top
+   * - 1
+     - Tile input register, next to the tile pins
+     - Tile
+     - tile
+   * - 2
+     - Adder trees, first half (partial sums)
+     - Tile
+     - tile
+   * - 3
+     - Adder trees, second half (Cre and Cim of each template)
+     - Tile
+     - tile
+   * - 4
+     - Squares, first half (partial products)
+     - Tile
+     - tile
+   * - 5
+     - Squares, second half and their sum (metric)
+     - Tile
+     - tile
+   * - 6
+     - Threshold compare, tile output register next to the tile pins
+     - Tile
+     - tile
+   * - 7
+     - Center input register
+     - Center
+     - top
+   * - 8
+     - Reduce 4T to 4 (best of each tile)
+     - Center
+     - top
+   * - 9
+     - Reduce 4 to 1, merged hit register
+     - Center
+     - top
+   * - 10
+     - Hit hold working register
+     - Hold
+     - top
+
+The window register drives the tile pins with no logic in between, and the
+center input register takes the tile outputs directly, because both buses
+cross about a millimetre of the top. The side band of the window (valid,
+first and last position of a segment, carrier, energy) is delayed by nine
+cycles to meet the merged hit. The hold works at cycle 10, after the merged
+hit, so it is outside the latency limit. If layout finds a long path ahead of
+the merged hit, one more stage fits in the limit. The feeder stages ahead of
+the window register (ring read, capture, unpack, product) are not part of
+the limit.
+
+
+Ring and segments
+=================
+
+A stream beat holds five samples of one carrier. The samples of each carrier
+are numbered from 0, the first sample accepted after a core reset, and beat
+b of a carrier holds samples 5b to 5b+4. Bits 63:60 of a beat are not
+stored.
+
+Each carrier has a ring of 128 beats (640 samples). Carrier c uses feeder
+macro ``c[1:0]`` at address ``{c[3:2], b[6:0]}`` and stores
+``{4'b0, tdata[59:0]}``, so the four macros of 512 words hold all 16 rings.
+
+Segment s of a carrier uses raw samples 256s to 256s+320 (321 samples). Its
+new samples start at m = 256s + 65. It gives the 319 products d[m-63] to
+d[m+255]: the 63 products of overlap with the previous segment, then 256
+new ones. Its window positions are p = m to m+255, one per new sample, so
+the positions of a carrier follow each other across segments. A segment
+starts at beat floor(256s/5), in lane s mod 5, and always spans 65 beats.
+From one segment to the next the start beat advances by 51, or by 52 when
+the lane was 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Raw samples
+     - Window positions
+     - Start beat
+     - Lane
+   * - 0
+     - 0 to 320
+     - 65 to 320
+     - 0
+     - 0
+   * - 1
+     - 256 to 576
+     - 321 to 576
+     - 51
+     - 1
+   * - 2
+     - 512 to 832
+     - 577 to 832
+     - 102
+     - 2
+   * - 4
+     - 1024 to 1344
+     - 1089 to 1344
+     - 204
+     - 4
+   * - 5
+     - 1280 to 1600
+     - 1345 to 1600
+     - 256
+     - 0
+
+A segment is ready when its carrier has written at least 65 beats from the
+segment's start beat. After a core reset the first segment of a carrier is
+therefore ready when its 65th beat is written. Samples 0 to 64 serve only
+as history for the first products, and no window is formed from a word that
+was not written since the reset. The scheduler picks carriers with a ready
+segment in round robin order, and segments follow each other without a gap.
+
+The reader needs one SRAM read every five cycles. It unpacks from a register
+of two beats (ten samples) and fetches the first beats of the next segment
+while the current one ends, so the two history samples of the next segment
+are at hand and its first product leaves in its first cycle. The reader has
+priority on a feeder macro. The writer takes the head of the ingress FIFO
+when the reader does not use that macro in that cycle, and otherwise waits
+one cycle.
+
+The start beat of a carrier advances when the reader has issued the last
+read of a segment, and beats below it may then be overwritten. A ring is
+full when the beats written since the start beat of its oldest unfinished
+segment reach 128. The head of the ingress FIFO then waits, and every beat
+behind it waits as well (a head-of-line stall). ``s_axis_tready`` falls when
+the FIFO is full. ``STALL_COUNT`` counts the cycles in which the head waits
+for ring space, but not the cycles lost to a read conflict. A full ring
+always holds a ready segment, so the stall ends once the reader has
+finished that segment.
+
+The rings are not reset. The statistics macros are cleared after each core
+reset (see Statistics).
+
+
+Differential product
+====================
+
+The differential product is d[n] = x[n] conj(x[n-2]), one symbol apart at two
+samples per symbol. With x[n] = (a, b) and x[n-2] = (c, e), 6-bit
+two's-complement I and Q::
+
+   re13 = a*c + b*e
+   im13 = b*c - a*e
+   re   = sat31((re13 + 32) >>> 6)
+   im   = sat31((im13 + 32) >>> 6)
+
+The sums are 13-bit signed (at most 2048 in magnitude). The shift is
+arithmetic, so adding 32 first rounds half up, towards plus infinity.
+``sat31`` clamps to -31 to +31, which keeps a product and its negation in
+6 bits. Only +32 needs the clamp, since the lowest value the rounding gives
+is -31. A product is packed in 12 bits as ``{im[5:0], re[5:0]}``.
+
+A quiet carrier whose samples stay within +/-3 gives sums of at most 18 in
+magnitude, which round to 0, so all products of such a carrier are 0.
+
+
+Window, energy and threshold
+============================
+
+The window at position p holds the 64 products d[p-63] to d[p], 32
+symbols. The correlation and the energy use the 32 taps at even offsets.
+Tap i (i = 0 to 31) is d[p-62+2i], so tap 0 is the oldest tap and tap 31 is
+the newest product d[p]. The product d[p-63] is held but not used. Tap i
+drives ``win_taps[12i+11:12i]`` with re in the low six bits.
+
+The window energy is the sum of re\ :sub:`i`\ :sup:`2` + im\ :sub:`i`\ :sup:`2`
+over the 32 taps, 16 bits unsigned. The threshold sent with the window
+is::
+
+   thr = 21'h1F_FFFF                 when E < MIN_ENERGY
+   thr = (E * THR_FACTOR) >> 5       otherwise (26-bit product, 21 bits kept)
+
+No metric can exceed the all-ones value, so a window below
+``MIN_ENERGY`` hits no template. This carries the minimum-energy rule to the
+tiles without another port. ``MIN_ENERGY`` cannot be set below 1, so the
+all-zero windows of a quiet carrier do not hit.
+
+``THR_FACTOR`` is a fraction of a perfect match in units of 1/1024. By the
+Cauchy-Schwarz inequality a metric is at most 32E, which a window reaches
+when it matches its template exactly. The threshold E x ``THR_FACTOR``/32
+is therefore ``THR_FACTOR``/1024 of that maximum, and the reset value 512
+asks for half of it.
+
+A segment occupies the product stream for 319 cycles (t = 0 to 318). The
+window register is valid for t = 63 to 318, the 256 positions of the
+segment, and invalid during the 63 fill cycles. ``THR_FACTOR`` and
+``MIN_ENERGY`` are read in the cycle in which the threshold is computed.
+
+
+Correlation and metric
+======================
+
+A template is 32 symbols of a unique word, each a 2-bit code k for the
+differential symbol j\ :sup:`k` (QPSK). Symbol i of a template is matched
+against tap i. The term of tap (r, q) for code k is d conj(j\ :sup:`k`),
+which only swaps and negates the parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code k
+     - Real part
+     - Imaginary part
+   * - 0
+     - r
+     - q
+   * - 1
+     - q
+     - -r
+   * - 2
+     - -r
+     - -q
+   * - 3
+     - -q
+     - r
+
+Each template therefore needs two adder trees of 32 terms of 6 bits. The
+sums Cre and Cim lie within -992 to 992 (11 bits signed). The metric is
+Cre\ :sup:`2` + Cim\ :sup:`2`, 21 bits unsigned with a largest value of
+1,968,128. Template j of a tile hits when the window is valid and its metric
+is strictly greater than the threshold.
+
+Templates
+---------
+
+Each tile holds a shadow bank and an active bank of T templates of 64 bits.
+The register port writes the shadow bank 32 bits at a time, so a template
+takes two writes (half 0 holds symbols 0 to 15, half 1 symbols 16 to 31).
+The correlation uses only the active bank, and writes to the shadow bank
+leave it unchanged.
+
+A commit copies the whole shadow bank of each tile to its active bank in
+one cycle. It is applied in the first cycle in which no window is in the
+window register or in any tile stage (cycles 0 to 6 all invalid) and the
+window register will not be valid in the next cycle either. While segments
+run, that is a fill cycle of a segment after the last window of the
+previous one has left the tiles. When no segment runs, the commit is applied
+at once. Until it is applied ``STATUS.COMMIT_PENDING`` is 1, and a template
+write waits. So every window of a segment is judged against one bank, and
+no window sees half of an old template and half of a new one. Both banks
+are cleared by a core reset.
+
+
+Reduce
+======
+
+Among the templates whose hit bit is set, the one with the largest metric
+wins. On equal metrics the lowest global template number g = tile x T + j
+wins. The merged hit carries the template number (5 bits), the metric (21),
+the window energy (16) and the carrier (4). The center produces a position
+stream, one entry per window position (256 per segment), with the merged hit
+valid when some template hit.
+
+
+Hit hold
+========
+
+The hold keeps one hit per burst. Its state per carrier is the held hit
+(valid, metric, template, energy, slot, frame), the number of guard
+positions that remain (16 bits) and the slot counters. The active carrier's
+state sits in one working register, because the compare and select form a
+loop of one cycle. The other carriers' state is kept in a table of 16
+entries. The working register is loaded from the table at the carrier's
+first position of a segment and stored after its last, with a bypass when
+two segments of one carrier follow each other.
+
+For each window position of a carrier, in order, with h the merged hit at
+that position:
+
+1. If a hit is held and no guard position remains, the position is past the
+   guard end. The held hit is released and the carrier holds nothing.
+2. If a hit is held and guard positions remain, one is used up. If h is
+   valid and its metric is strictly greater than the held one, h replaces
+   the held hit (template, metric, energy, slot and frame). The guard is
+   not extended.
+3. If nothing is held after step 1 and h is valid, h is held and the guard
+   opens with ``GUARD`` positions. ``GUARD`` is read when the guard opens.
+
+A hit at position p thus guards positions p+1 to p+``GUARD`` and is released
+at position p+``GUARD``\ +1 of its carrier. The register does not accept a
+guard below 64, one window length, so the hold releases at most one hit per
+65 positions of a carrier. This bound is what the statistics unit relies on
+(see Sizes and margins).
+
+A carrier's positions only advance while its segments run, so a carrier that
+goes silent keeps its held hit. A flush (``COMMAND.FLUSH``) releases the held
+hit of every carrier, active or not, in the order 0 to 15, one at a time at
+the rate of the statistics unit. A carrier with nothing held is skipped.
+After its flush release a carrier is in the state of an ended guard, and its
+slot counters are not changed. ``STATUS.FLUSH_BUSY`` is 1 from the command
+until the last flush release has entered the statistics queue. The order
+between a flush release and a position release of another carrier is not
+fixed. For one carrier, a held hit is released once, by its guard or by the
+flush.
+
+Each release enters a queue of four entries in front of the statistics
+unit, as the key ``{carrier[3:0], slot[5:0]}``, the template (5 bits), the
+energy (16) and the frame (17). A position release cannot wait, so the flush
+walker only adds an entry while at least two are free.
+
+
+Slots and frames
+================
+
+Each carrier has its own slot length ``SLOT_LEN[c]`` (samples, which is
+window positions, per slot) and frame offset ``FRAME_OFFSET[c]``. A frame
+has 64 slots. The slot counters of a carrier are a phase (16 bits), a slot
+(6 bits) and a frame (17 bits).
+
+At the carrier's first window position after a core reset (p = 65) the
+counters hold phase = ``FRAME_OFFSET[c][15:0]``, slot =
+``FRAME_OFFSET[c][21:16]`` and frame = 0. A hit at position p takes the slot
+and frame that the counters hold at p. After each position the phase
+advances by one. When the new phase is equal to or greater than
+``SLOT_LEN[c]``, the phase returns to 0 and the slot advances, modulo 64.
+When the slot wraps from 63 to 0, the frame advances, modulo 2\ :sup:`17`.
+``SLOT_LEN[c]`` is read at each position, and 0 acts as 1. Because the
+offset is taken only once, you must write the carrier registers before the
+carrier's 65th beat arrives.
+
+
+Statistics
+==========
+
+A key ``{carrier[3:0], slot[5:0]}`` selects one of 1,024 records in the two
+statistics macros: macro ``key[9]`` (carrier bit 3) at address ``key[8:0]``.
+The SRAM word and the output record share one layout. The SRAM stores 0 in
+the key bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - Bits
+     - Field
+     - Width
+     - After a hit update
+   * - 63:54
+     - key
+     - 10
+     - Key of the record (output record only)
+   * - 53:37
+     - last frame
+     - 17
+     - Frame of the hit
+   * - 36:32
+     - last waveform
+     - 5
+     - Template number g of the hit
+   * - 31:16
+     - energy
+     - 16
+     - Window energy E of the hit
+   * - 15:0
+     - burst count
+     - 16
+     - Count plus one, saturating at 65,535
+
+The waveform field is 5 bits wide so that T = 5 (20 templates, g up to 19)
+needs no change of layout.
+
+Operations
+----------
+
+Every operation on a record goes through one read-modify-write pipeline in
+strict order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Operation
+     - Effect
+   * - Hit
+     - From the release queue. Updates the record as in the table, writes
+       it back and pushes the key and the new fields to the output FIFO.
+       ``RECORD_COUNT`` counts it.
+   * - Host read
+     - ``STATS_CMD`` with ``CLEAR`` = 0. Latches the 64-bit record with its
+       key for the host. Nothing is written.
+   * - Host clear
+     - ``STATS_CMD`` with ``CLEAR`` = 1. Latches the record as it was, then
+       writes 0 to all fields.
+   * - Sweep
+     - After each core reset, writes 0 to the 512 addresses of both macros
+       in parallel (512 cycles).
+
+Each operation sees the effect of every earlier one. When two operations on
+one key follow each other, the later one takes the record from the earlier
+one's write registers, because the SRAM write has not yet happened when it
+reads. So a host access and a hit update on one record give the result of
+the order in which they entered the pipeline, and no hit is lost or counted
+twice. The queue goes first, and a host operation waits at most for the
+hits that are already queued. During the sweep ``STATUS.SWEEP_BUSY`` is 1,
+no segment starts and a host operation waits.
+
+Update pipeline
+---------------
+
+The SRAM accesses alternate between a read slot and a write slot every
+cycle, so the pipeline starts one operation every two cycles. With r the
+read slot of an operation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Step
+   * - r-1
+     - Operation chosen, SRAM address register loaded
+   * - r
+     - SRAM read (read slot)
+   * - r+1
+     - Read data captured in a register at the macro pins
+   * - r+2
+     - New record computed from the capture register, or from the previous
+       operation's write registers when it had the same key, and loaded into
+       the write registers
+   * - r+3
+     - SRAM write (write slot)
+
+The next operation reads at r+2, before this one writes, and is served by
+the forwarding above. The one after it reads at r+4 and finds the record in
+the SRAM.
+
+The output FIFO holds four records, and ``hit_data`` and ``hit_valid`` come
+from its head registers. When the FIFO is full, the record is still updated
+in the SRAM, the output record is dropped and ``DROP_COUNT`` counts it. The
+statistics unit does not wait for ``hit_ready``.
+
+
+Registers
+=========
+
+The register map is given in full, with fields, access and reset values, in
+the Obelisk-BCE interface, section Registers. Addresses are byte addresses
+on a 16-bit bus with 32-bit data, decoded in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Address
+     - Register
+     - Used by
+   * - 0x0000
+     - ``ID``
+     - Identification
+   * - 0x0004
+     - ``CTRL``
+     - Ingress (``RUN``)
+   * - 0x0008
+     - ``STATUS``
+     - Sweep, commit, flush, engine activity
+   * - 0x000C
+     - ``INFO``
+     - T, tiles and carriers
+   * - 0x0010
+     - ``COMMAND``
+     - Template commit, flush
+   * - 0x0014
+     - ``THR_FACTOR``
+     - Window (threshold)
+   * - 0x0018
+     - ``MIN_ENERGY``
+     - Window (threshold)
+   * - 0x001C
+     - ``GUARD``
+     - Hold
+   * - 0x0020 to 0x0030
+     - ``BEAT_COUNT``, ``STALL_COUNT``, ``SEGMENT_COUNT``,
+       ``RECORD_COUNT``, ``DROP_COUNT``
+     - Activity counters
+   * - 0x0040 to 0x0048
+     - ``STATS_CMD``, ``STATS_LO``, ``STATS_HI``
+     - Host record access
+   * - 0x0100 + 8c
+     - ``SLOT_LEN[c]``
+     - Slot counters
+   * - 0x0104 + 8c
+     - ``FRAME_OFFSET[c]``
+     - Slot counters
+   * - 0x1000 + 8g + 4h
+     - ``TEMPLATE[g]`` half h
+     - Shadow template bank of tile g/T, template g mod T
+
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+A segment takes 319 cycles (63 fill cycles and 256 positions) and gives 256
+window positions, so the engine handles 256 x 117.5 / 319 = 94.3 Msps. Sixteen
+carriers at 2.7 Msym/s and two samples per symbol need 16 x 5.4 = 86.4 Msps,
+so the reader is busy 86.4 / 94.3 = 92% of the cycles at full load. The
+number of templates does not change this. The sign-off goal
+``bench_segment_cycles`` holds the cycles per segment, as the workload run of
+the bench measures them at the ports, to at most 319.
+
+Ring occupancy
+--------------
+
+A ready segment waits for at most 15 segments of other carriers and then
+takes its own 319 cycles, 16 x 319 = 5,104 cycles or 43.4 us in all. At
+5.4 Msps its carrier delivers up to 235 samples in that time. The ring then
+holds the 65 history samples, the 256 new samples of the segment and those
+235 samples, 556 of 640, plus two partially used beats. In beats that is 65
++ 47 = 112 of 128. The next segment of that carrier needs 256 more samples,
+about 5,570 cycles, so no carrier has two ready segments at full load and the ring
+does not fill. ``STALL_COUNT`` stays at 0 in that case.
+
+Bit widths
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Quantity
+     - Bits
+     - Largest value
+   * - Product part
+     - 6 signed
+     - 31 after saturation, so a negated part also fits
+   * - Product sum (re13, im13)
+     - 13 signed
+     - 2,048 before the shift
+   * - Correlation sum (Cre, Cim)
+     - 11 signed
+     - 32 x 31 = 992
+   * - Metric
+     - 21
+     - 2 x 992\ :sup:`2` = 1,968,128, below 2\ :sup:`21` = 2,097,152
+   * - Energy
+     - 16
+     - 32 x (31\ :sup:`2` + 31\ :sup:`2`) = 61,504
+   * - Threshold product
+     - 26
+     - 61,504 x 1,023 = 62,918,592
+   * - Threshold
+     - 21
+     - 1,966,206 after the shift by 5, or the all-ones value 2,097,151
+
+Window bus
+----------
+
+Every cycle the window register sends 32 taps of 12 bits (384 bits), the
+21-bit threshold and the valid bit to all four tiles, 406 bits. Each tile
+returns T metrics of 21 bits, T hit bits and a valid bit, 89 bits at T = 4,
+and 16 metrics come back in all.
+
+Statistics rate
+---------------
+
+The statistics pipeline starts one operation every two cycles. The hold
+releases at most one hit per 65 positions of a carrier, and the positions
+of two carriers are separated by the 63 fill cycles of a segment, so
+position releases arrive at least 64 cycles apart. They take at most one
+operation slot in 32. The rest serves host operations and the flush, and
+the queue of four absorbs a flush release and a host operation that meet a
+position release.
+
+SRAM read budget
+----------------
+
+By the kit's slow-corner Liberty model of the 512x64 macro, read data is
+valid about 6.5 ns after the macro's clock (6.42 to 6.73 ns over its range
+of slew and load). Of the 8.51 ns period, 0.26 ns is setup uncertainty,
+which leaves about 1.75 ns for the capture register's setup, the clock skew
+between the macro and that register and the wire between them. With the
+capture register at the pins and no logic in front of it, about 0.8 ns of
+slack is expected at the slow corner. This is an estimate from the macro's
+timing model and applies to the feeder and the statistics macros alike. For
+the same reason each macro input (address, data, enables) comes straight
+from a register.
+
+Area and outline
+----------------
+
+The outline comes from the starting utilizations in the Obelisk-BCE
+requirements, section Targets: 58% for the tile and 48% for the top. The
+library has no full-adder cell, and a scan flop with reset takes 63.5 um\
+:sup:`2`, which gives about 0.30 mm\ :sup:`2` of cells per tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Estimate
+   * - Tile cells after scan insertion
+     - 0.30 mm\ :sup:`2` (about 15,000 cells)
+   * - Tile core at 58%
+     - 0.52 mm\ :sup:`2`, a square of about 720 um
+   * - Top's own cells
+     - 0.45 mm\ :sup:`2` (about 17,000 cells)
+   * - Six SRAMs of 784.5 x 191.3 um
+     - 0.90 mm\ :sup:`2`
+   * - Four tile outlines
+     - 4 x 0.518 = 2.07 mm\ :sup:`2`
+   * - Top core at 48%
+     - 3.42 / 0.48 = 7.13 mm\ :sup:`2`, about 2.98 x 2.39 mm at 1.25:1
+
+The outline is fixed at RTL freeze from the areas measured after synthesis,
+in the same way: the tile core is its cell area after scan insertion over
+0.58, and the top core is the sum of the top's cells, the SRAMs and the four
+tile outlines over 0.48. Three
+SRAMs in a row need a width of at least 2.45 mm, which the estimated
+2.98 mm leaves room for.
+
+
+Floorplan
+=========
+
+The top is a 1.25:1 rectangle (width to height). The SRAMs line the north
+and south edges with their pins toward the core, and the four tiles sit two
+by two on either side of the center column::
+
+                                  north
+      +----------------------------------------------------------+
+      | [feeder 0]            [feeder 1]            [stats 0]     |
+      |  read capture, write registers        statistics pipeline |
+      |        +---------+                     +---------+        |
+      |        | tile 0  |>  window, energy,  <| tile 1  |        |
+      |        |   R0    |>  threshold,       <|   MY    |        |
+      |        +---------+   reduce, hold,     +---------+ output |
+ west | ingress              scheduler                     FIFO,  | east
+      |        +---------+                     +---------+ regs,  |
+      |        | tile 2  |>                   <| tile 3  | cross- |
+      |        |   MX    |>                   <|  R180   | ing    |
+      |        +---------+                     +---------+        |
+      |  read capture, write registers        statistics pipeline |
+      | [feeder 2]            [feeder 3]            [stats 1]     |
+      +----------------------------------------------------------+
+                                  south
+
+The ingress sits in a strip along the west edge next to the stream pins.
+The output FIFO, the register block and the register crossing sit in a strip
+along the east edge next to the hit and register pins. The test ports are on
+the south edge. The write bus to the south feeder macros is pipelined,
+because the write side has no latency limit.
+
+The SRAM macros are 784.5 x 191.3 um with all signal pins on Metal2 along
+one long edge. The north row is placed R0 and the south row MX, so both face
+the core. The read capture registers sit at the macro pins.
+
+The tile is laid out with all its pins on its east edge, on Metal3 with two
+tracks of 0.42 um per pin. At T = 4 it has 545 pins, which take about
+458 um, 64% of a 720 um edge (567 pins and 66% at T = 5). Placed R0, MY, MX
+and R180, each copy faces the center column with that edge. The channel
+between the two tiles of a column is plain routing, at most 50 um wide.
+
+The tile's input and output registers sit at its pins, so inside the tile
+the window and metric paths are short. The port budgets of the tile give the
+top the larger share of the period, for the wire from the window register
+across the center column and back to the center input register. In ``func``
+mode the tile's constraints allow 5.0 ns outside the tile on its inputs and
+5.5 ns on its outputs, which leaves the tile 3.5 ns from an input pin to its
+register and 3.0 ns from its output register to the pin.
+
+Routing and power
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Level
+     - Signal layers
+     - Power grid
+   * - Tile
+     - Metal1 to Metal4
+     - Horizontal Metal5 straps, which are its supply pins, and vertical
+       Metal4 straps about every 100 um that tie the Metal1 rails to them
+   * - Top
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1, supply pins on TopMetal1. TopMetal1 straps
+       cross the tiles and meet their Metal5 straps. Metal5 straps cross
+       each SRAM to reach its Metal4 supply pins.
+
+The Metal4 straps are needed because Metal5 runs parallel to the Metal1
+rails and never crosses them. The block draws nothing on TopMetal2, which
+belongs to the chip. The static IR drop limit of 3% per rail is shared out
+as 1.5% for the tile and 1.5% for the top, since their drops add.
+
+
+Clocks and scan
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Port
+   * - ``core_clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns (25 MHz)
+     - west edge
+   * - ``reg_clk``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - 40 ns (25 MHz)
+     - east edge
+
+The uncertainty is 0.26 ns for setup and 50 ps for hold in both modes. In
+``func`` mode ``scan_en`` and ``test_mode`` are 0, and in ``shift`` mode
+both are 1.
+
+Clock gates
+-----------
+
+Every register bank with a load enable sits behind a clock gate. The gate is
+the wrapper ``bce_clock_gate`` around ``sg13g2_slgcp_1`` with its SCE input
+on ``scan_en``, so the gated clocks run while you shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - Tile root
+     - Tile pipeline registers
+     - ``win_valid``, or a valid window in tile stages 1 to 6
+   * - Tile shadow bank
+     - Shadow templates
+     - ``tpl_we``
+   * - Tile active bank
+     - Active templates
+     - ``tpl_commit``
+   * - Top unit gates
+     - Feeder, window, center, hold, statistics and register banks
+     - Activity of the unit
+
+The root gate lets the tile pipeline drain, so ``met_valid`` returns to 0
+before the clock stops. The two template gates hang from the tile's clock
+pin beside the root gate, not below it, so a template write and a commit
+land while the pipeline clock is stopped. Templates are loaded while the
+engine is idle, and a gate below the root would lose them. The gates are
+there to keep idle power (templates loaded, no samples, port quiet) within
+15% of full load.
+
+The root gate adds to the clock insertion delay of the tile registers that
+launch and capture the window and metric buses. The top's clock tree
+reaches each tile's clock pin earlier by that insertion delay, so that the
+tile registers are clocked with the window register and the center input
+register.
+
+Scan
+----
+
+Every flop is a scan flop. A chain stays in one clock domain, holds at most
+about 1,000 flops, and does not end on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scan port bits
+     - Chain
+   * - ``scan_in[4t+m]``, ``scan_out[4t+m]``
+     - Chain m (0 to 3) of tile t (0 to 3), on the tile's own scan ports
+   * - 16 to 22
+     - The top's own ``core_clk`` chains
+   * - 23
+     - The top's ``reg_clk`` chain
+
+The scan outputs are tied to 0 in the RTL, and the flow stitches the chains.
+
+
+Register crossing
+=================
+
+The register port runs on ``reg_clk`` and reaches the core registers
+through a four-phase handshake. The ``reg_clk`` side captures ``reg_addr``,
+``reg_we`` and ``reg_wdata`` when it starts a transfer and raises its
+request level. The ``core_clk`` side sees the request through a two-flop
+synchronizer (``bce_sync``) and makes the access, which can wait (for a
+commit, a flush, the sweep or the release queue). It puts read data in a
+``core_clk`` hold register and raises its acknowledge level. The ``reg_clk``
+side sees the acknowledge through a second two-flop synchronizer, takes the
+read data, raises ``reg_ack`` and drops its request level. The core side
+drops its acknowledge when it sees the request fall. The ``reg_clk`` side
+drops ``reg_ack`` when the host drops ``reg_req``, and starts no new
+transfer until it sees the acknowledge low.
+
+The address, write data and read data cross without synchronizers. They
+are held stable while the level that qualifies them is up and are used only
+after that level has passed two synchronizer stages.
+
+
+Resets
+======
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
+asynchronously and released through a reset synchronizer in its own domain
+(``bce_reset_sync``: two flops, cleared by the pin, the first taking a
+constant 1). The domain's registers leave reset at the second clock edge
+after the pin rises. In ``test_mode`` the domain's reset comes straight from
+its pin, so the synchronizer flops can shift on the scan chains without
+resetting their domain.
+
+Core reset alone
+----------------
+
+``core_rst_n`` clears every ``core_clk`` register: the configuration (to
+its reset values), both template banks, the ring pointers, the scheduler,
+the window, the tiles, the center, the hold table, the release queue, the
+statistics pipeline, the output FIFO and the counters. The data registers of
+the pipelines have no reset, and their valid bits make them unused. From
+assertion until two ``core_clk`` edges after release, ``s_axis_tready`` and
+``hit_valid`` are 0. ``CTRL.RUN`` is 0 after the reset, so no beat is
+accepted until you set it again. The rings keep their contents but are not
+read before they are written again. After release the sweep clears both
+statistics macros in 512 cycles, and no segment starts and no host record
+operation runs until it ends. The ``reg_clk`` side is not affected.
+
+While the core logic is in reset, the register port acknowledges nothing. A
+transfer waits and completes after the reset. A transfer that is in flight
+when the reset is asserted is acknowledged once, and its access is made
+before the reset, after it, or both. A write made only before the reset is
+undone by the reset, so the register then holds its reset value or the
+written value. A read returns the value of one of those accesses. The
+following transfers are not affected.
+
+Register reset alone
+--------------------
+
+``reg_rst_n`` clears the ``reg_clk`` side only: ``reg_ack`` and
+``reg_rdata`` go to 0 and the transfer in flight is abandoned without an
+acknowledge. The core side may still make that access (a write may take
+effect), and it returns to idle when it sees the request fall. An access
+that is still waiting at that time, such as a template write behind a
+commit, is dropped. The core logic, the stream and the hit port are not
+affected.
+
+Both resets
+-----------
+
+You can assert both resets in any order or overlap, each for at least its
+own minimum length. The outcome is that of each reset alone: the core
+registers return to their reset values, and a transfer in flight is either
+abandoned (when ``reg_rst_n`` cuts it) or acknowledged after the core reset.
+A transfer can start from the first ``reg_clk`` edge after ``reg_rst_n``
+rises and is acknowledged once the core logic is out of reset.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 16 40
+
+   * - Reset
+     - Minimum low
+     - In ``core_clk``
+     - In ``reg_clk``
+     - What it must clear
+   * - ``core_rst_n``
+     - 17.02 ns
+     - 2 cycles
+     - 0.85 cycle
+     - Every ``core_clk`` register, including the core side of the
+       register crossing
+   * - ``reg_rst_n``
+     - 40 ns
+     - 4.7 cycles
+     - 2 cycles
+     - The ``reg_clk`` side, and the core side's view of the request, which
+       must fall before a new transfer can start
+
+Both resets clear their registers at assertion, within the delay of the
+reset net, which is a small part of a cycle. What needs time is the
+handshake between the domains.
+
+A core reset needs no ``reg_clk`` edge. The core side of the crossing is
+cleared at assertion, and the ``reg_clk`` side keeps its request up until it
+sees an acknowledge, so the core side takes the request up again after
+release. An SRAM access cut short by the reset can leave one word wrong,
+which does no harm because a ring word is written again before it is read
+and the sweep clears the statistics macros. Two ``core_clk`` cycles are
+therefore a margin over the reset net's delay and the flops' minimum pulse
+width.
+
+A register reset drops the request level at once. The core side needs up to
+three ``core_clk`` cycles (25.5 ns) to see it fall through its synchronizer
+and drop its acknowledge. Two ``reg_clk`` cycles (40 ns) cover that, and the
+``reg_clk`` side then needs two more edges to leave reset. By then the
+acknowledge of the abandoned transfer has fallen, so it cannot complete the
+next transfer.
