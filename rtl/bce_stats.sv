@@ -1,0 +1,391 @@
+// Burst statistics records
+module bce_stats
+  import bce_pkg::*;
+(
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   rel_valid,
+  input  logic [9:0]             rel_key,
+  input  logic [4:0]             rel_template,
+  input  logic [ENERGY_BITS-1:0] rel_energy,
+  input  logic [FRAME_BITS-1:0]  rel_frame,
+  output logic                   rel_ready,
+
+  input  logic                   host_op_valid,
+  input  logic                   host_op_clear,
+  input  logic [9:0]             host_op_key,
+  output logic                   host_op_done,
+  output logic [63:0]            host_op_record,
+
+  output logic [63:0]            hit_data,
+  output logic                   hit_valid,
+  input  logic                   hit_ready,
+
+  output logic                   sweep_busy,
+  output logic                   stats_busy,
+  output logic                   count_record,
+  output logic                   count_drop
+);
+
+  localparam int FIELD_BITS = 54;
+  localparam int FIFO_DEPTH = 4;
+
+  // Operation kinds
+  localparam logic [1:0] OP_HIT = 2'd0;
+  localparam logic [1:0] OP_READ = 2'd1;
+  localparam logic [1:0] OP_CLEAR = 2'd2;
+
+  // Slot phase: an issue edge loads a read, the next edge loads a write
+  logic issue_slot;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue_slot <= 1'b1;
+    end else begin
+      issue_slot <= ~issue_slot;
+    end
+  end
+
+  // Sweep both macros after reset
+  logic [8:0] sweep_address;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sweep_busy <= 1'b1;
+      sweep_address <= '0;
+    end else if (sweep_busy) begin
+      sweep_busy <= sweep_address != 9'd511;
+      sweep_address <= sweep_address + 9'd1;
+    end
+  end
+
+  // Grant the queue first; a waiting host op goes after at most one queue op
+  logic host_in_flight;
+  logic host_waited;
+  logic host_pending;
+  logic take_host;
+  logic take_queue;
+  logic issue;
+
+  assign host_pending = host_op_valid & ~host_in_flight;
+  assign take_host = issue_slot & ~sweep_busy & host_pending & (~rel_valid | host_waited);
+  assign take_queue = issue_slot & ~sweep_busy & rel_valid & ~take_host;
+  assign issue = take_host | take_queue;
+  assign rel_ready = take_queue;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      host_in_flight <= 1'b0;
+      host_waited <= 1'b0;
+    end else begin
+      if (take_host) begin
+        host_in_flight <= 1'b1;
+      end else if (host_op_done) begin
+        host_in_flight <= 1'b0;
+      end
+      if (take_host) begin
+        host_waited <= 1'b0;
+      end else if (take_queue && host_pending) begin
+        host_waited <= 1'b1;
+      end
+    end
+  end
+
+  // Operation registers: stage A reads, stage C computes
+  logic                   op_a_valid;
+  logic [1:0]             op_a_kind;
+  logic [9:0]             op_a_key;
+  logic [4:0]             op_a_template;
+  logic [ENERGY_BITS-1:0] op_a_energy;
+  logic [FRAME_BITS-1:0]  op_a_frame;
+  logic                   op_c_valid;
+  logic [1:0]             op_c_kind;
+  logic [9:0]             op_c_key;
+  logic [4:0]             op_c_template;
+  logic [ENERGY_BITS-1:0] op_c_energy;
+  logic [FRAME_BITS-1:0]  op_c_frame;
+  logic                   op_enable;
+  logic                   op_clk;
+
+  assign op_enable = issue_slot & (issue | op_a_valid | op_c_valid);
+
+  bce_clock_gate u_op_gate (
+    .clk       (core_clk),
+    .enable    (op_enable),
+    .scan_en   (scan_en),
+    .gated_clk (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      op_a_valid <= 1'b0;
+      op_a_kind <= OP_HIT;
+      op_a_key <= '0;
+      op_a_template <= '0;
+      op_a_energy <= '0;
+      op_a_frame <= '0;
+      op_c_valid <= 1'b0;
+      op_c_kind <= OP_HIT;
+      op_c_key <= '0;
+      op_c_template <= '0;
+      op_c_energy <= '0;
+      op_c_frame <= '0;
+    end else begin
+      op_a_valid <= issue;
+      op_a_kind <= take_host ? (host_op_clear ? OP_CLEAR : OP_READ) : OP_HIT;
+      op_a_key <= take_host ? host_op_key : rel_key;
+      op_a_template <= rel_template;
+      op_a_energy <= rel_energy;
+      op_a_frame <= rel_frame;
+      op_c_valid <= op_a_valid;
+      op_c_kind <= op_a_kind;
+      op_c_key <= op_a_key;
+      op_c_template <= op_a_template;
+      op_c_energy <= op_a_energy;
+      op_c_frame <= op_a_frame;
+    end
+  end
+
+  // Capture the read data at the macro pins; the key bits of the word are stored as 0 and not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]           read_data [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FIELD_BITS-1:0] capture [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_capture
+    logic                  capture_enable;
+    logic                  capture_clk;
+    logic [FIELD_BITS-1:0] capture_fields;
+
+    assign capture_enable = issue_slot && op_a_valid && op_a_key[9] == 1'(m);
+
+    bce_clock_gate u_capture_gate (
+      .clk       (core_clk),
+      .enable    (capture_enable),
+      .scan_en   (scan_en),
+      .gated_clk (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        capture_fields <= '0;
+      end else begin
+        capture_fields <= read_data[m][FIELD_BITS-1:0];
+      end
+    end
+
+    assign capture[m] = capture_fields;
+  end
+
+  // Forward the previous op's record when it has the same key
+  logic                  last_valid;
+  logic [9:0]            last_key;
+  logic [FIELD_BITS-1:0] last_record;
+  logic                  forward;
+  logic [FIELD_BITS-1:0] old_record;
+
+  assign forward = last_valid && last_key == op_c_key;
+  assign old_record = forward ? last_record : capture[op_c_key[9]];
+
+  // Update the record
+  logic [FIELD_BITS-1:0] new_record;
+  logic [15:0]           old_count;
+  logic [15:0]           new_count;
+  logic                  write_back;
+
+  assign old_count = old_record[15:0];
+  assign new_count = (old_count == 16'hFFFF) ? old_count : old_count + 16'd1;
+  assign write_back = op_c_kind != OP_READ;
+
+  always_comb begin
+    case (op_c_kind)
+      OP_HIT: new_record = {op_c_frame, op_c_template, op_c_energy, new_count};
+      OP_CLEAR: new_record = '0;
+      default: new_record = old_record;
+    endcase
+  end
+
+  // Finish the op on the write edge
+  logic finish;
+  logic finish_hit;
+  logic finish_host;
+
+  assign finish = ~issue_slot & op_c_valid;
+  assign finish_hit = finish & (op_c_kind == OP_HIT);
+  assign finish_host = finish & (op_c_kind != OP_HIT);
+
+  logic result_enable;
+  logic result_clk;
+
+  assign result_enable = ~issue_slot & (op_c_valid | last_valid);
+
+  bce_clock_gate u_result_gate (
+    .clk       (core_clk),
+    .enable    (result_enable),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      last_valid <= 1'b0;
+      last_key <= '0;
+      last_record <= '0;
+    end else begin
+      last_valid <= op_c_valid;
+      last_key <= op_c_key;
+      last_record <= new_record;
+    end
+  end
+
+  // Latch the record for the host
+  logic host_clk;
+
+  bce_clock_gate u_host_gate (
+    .clk       (core_clk),
+    .enable    (finish_host),
+    .scan_en   (scan_en),
+    .gated_clk (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      host_op_record <= '0;
+    end else begin
+      host_op_record <= {op_c_key, old_record};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      host_op_done <= 1'b0;
+    end else begin
+      host_op_done <= finish_host;
+    end
+  end
+
+  // Macro input registers, one bank beside each macro
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    logic        ram_enable;
+    logic        ram_write;
+    logic        ram_read;
+    logic [8:0]  ram_address;
+    logic [63:0] ram_write_data;
+    logic        load_read;
+    logic        load_write;
+    logic        bank_enable;
+    logic        bank_clk;
+
+    assign load_read = issue && (take_host ? host_op_key[9] : rel_key[9]) == 1'(m);
+    assign load_write = finish && op_c_key[9] == 1'(m);
+    assign bank_enable = sweep_busy | load_read | load_write | ram_enable;
+
+    bce_clock_gate u_bank_gate (
+      .clk       (core_clk),
+      .enable    (bank_enable),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        ram_enable <= 1'b0;
+        ram_write <= 1'b0;
+        ram_read <= 1'b0;
+        ram_address <= '0;
+        ram_write_data <= '0;
+      end else if (sweep_busy) begin
+        ram_enable <= 1'b1;
+        ram_write <= 1'b1;
+        ram_read <= 1'b0;
+        ram_address <= sweep_address;
+        ram_write_data <= '0;
+      end else begin
+        ram_enable <= load_read | (load_write & write_back);
+        ram_write <= load_write;
+        ram_read <= load_read;
+        ram_address <= load_write ? op_c_key[8:0] : (take_host ? host_op_key[8:0] : rel_key[8:0]);
+        ram_write_data <= {10'd0, new_record};
+      end
+    end
+
+    // Key bit 9 picks the macro
+    bce_sram_512x64 u_ram (
+      .clk        (core_clk),
+      .enable     (ram_enable),
+      .write      (ram_write),
+      .read       (ram_read),
+      .address    (ram_address),
+      .write_data (ram_write_data),
+      .read_data  (read_data[m])
+    );
+  end
+
+  // Output FIFO, entry 0 drives the port
+  logic [63:0] fifo_entry [FIFO_DEPTH];
+  logic [2:0]  fifo_count;
+  logic [2:0]  fifo_count_next;
+  logic        fifo_pop;
+  logic        fifo_push;
+  logic [63:0] fifo_push_data;
+  logic        fifo_enable;
+  logic        fifo_clk;
+
+  assign fifo_pop = hit_valid & hit_ready;
+  assign fifo_push = finish_hit && fifo_count != 3'(FIFO_DEPTH);
+  assign fifo_push_data = {op_c_key, new_record};
+  assign fifo_count_next = fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+  assign fifo_enable = fifo_push | fifo_pop;
+
+  bce_clock_gate u_fifo_gate (
+    .clk       (core_clk),
+    .enable    (fifo_enable),
+    .scan_en   (scan_en),
+    .gated_clk (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        fifo_entry[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        // Shift toward the head on a pop, and write the new record behind the last one
+        if (fifo_push && 3'(i) == fifo_count_next - 3'd1) begin
+          fifo_entry[i] <= fifo_push_data;
+        end else if (fifo_pop && i < FIFO_DEPTH-1) begin
+          fifo_entry[i] <= fifo_entry[i+1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fifo_count <= '0;
+      hit_valid <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      hit_valid <= fifo_count_next != 3'd0;
+    end
+  end
+
+  assign hit_data = fifo_entry[0];
+
+  // Count records and drops
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      count_record <= 1'b0;
+      count_drop <= 1'b0;
+    end else begin
+      count_record <= finish_hit;
+      count_drop <= finish_hit & (fifo_count == 3'(FIFO_DEPTH));
+    end
+  end
+
+  assign stats_busy = op_a_valid | op_c_valid | g_macro[0].ram_enable | g_macro[1].ram_enable;
+
+endmodule

@@ -1,0 +1,446 @@
+// Statistics unit test
+module tb_stats;
+  import bce_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 100ps;
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  logic                   rel_valid;
+  logic [9:0]             rel_key;
+  logic [4:0]             rel_template;
+  logic [ENERGY_BITS-1:0] rel_energy;
+  logic [FRAME_BITS-1:0]  rel_frame;
+  logic                   rel_ready;
+  logic                   host_op_valid = 1'b0;
+  logic                   host_op_clear = 1'b0;
+  logic [9:0]             host_op_key = '0;
+  logic                   host_op_done;
+  logic [63:0]            host_op_record;
+  logic [63:0]            hit_data;
+  logic                   hit_valid;
+  logic                   hit_ready = 1'b1;
+  logic                   sweep_busy;
+  logic                   stats_busy;
+  logic                   count_record;
+  logic                   count_drop;
+
+  bce_stats u_dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .scan_en        (1'b0),
+    .rel_valid      (rel_valid),
+    .rel_key        (rel_key),
+    .rel_template   (rel_template),
+    .rel_energy     (rel_energy),
+    .rel_frame      (rel_frame),
+    .rel_ready      (rel_ready),
+    .host_op_valid  (host_op_valid),
+    .host_op_clear  (host_op_clear),
+    .host_op_key    (host_op_key),
+    .host_op_done   (host_op_done),
+    .host_op_record (host_op_record),
+    .hit_data       (hit_data),
+    .hit_valid      (hit_valid),
+    .hit_ready      (hit_ready),
+    .sweep_busy     (sweep_busy),
+    .stats_busy     (stats_busy),
+    .count_record   (count_record),
+    .count_drop     (count_drop)
+  );
+
+  always #5 core_clk = ~core_clk;
+
+  // Release queue stand-in
+  logic [47:0] queue [$];
+
+  assign rel_valid = queue.size() != 0;
+  assign rel_key = rel_valid ? queue[0][47:38] : '0;
+  assign rel_template = rel_valid ? queue[0][37:33] : '0;
+  assign rel_energy = rel_valid ? queue[0][32:17] : '0;
+  assign rel_frame = rel_valid ? queue[0][16:0] : '0;
+
+  // Reference records and expected outputs
+  logic [53:0] model [1024];
+  logic [63:0] outputs [$];
+  bit          output_dropped [$];
+  int          finished = 0;
+  int          received = 0;
+  int          drops_seen = 0;
+  int          records_seen = 0;
+  int          host_done_count = 0;
+  logic [63:0] host_expected;
+  int          errors = 0;
+  int          cycle = 0;
+  int          ready_mode = 0;
+  logic        host_taken = 1'b0;
+
+  // Apply a hit as it enters the pipeline
+  function automatic void model_hit(logic [47:0] hit);
+    logic [9:0]  key = hit[47:38];
+    logic [15:0] count = model[key][15:0];
+    if (count != 16'hFFFF) begin
+      count = count + 16'd1;
+    end
+    model[key] = {hit[16:0], hit[37:33], hit[32:17], count};
+    outputs.push_back({key, model[key]});
+    output_dropped.push_back(0);
+  endfunction
+
+  // Apply a host op as it enters the pipeline
+  function automatic void model_host(logic clear, logic [9:0] key);
+    host_expected = {key, model[key]};
+    if (clear) begin
+      model[key] = '0;
+    end
+  endfunction
+
+  task automatic tick();
+    logic taken;
+    @(negedge core_clk);
+    cycle++;
+    case (ready_mode)
+      0: hit_ready = 1'b1;
+      1: hit_ready = 1'b0;
+      default: hit_ready = $urandom_range(1) == 0;
+    endcase
+    #1;
+
+    // Follow the ops into the pipeline in their order
+    taken = 1'b0;
+    if (rel_ready) begin
+      if (!rel_valid) begin
+        $display("FAIL cycle %0d: rel_ready without rel_valid", cycle);
+        errors++;
+      end else begin
+        model_hit(queue[0]);
+        taken = 1'b1;
+      end
+    end
+    if (u_dut.take_host) begin
+      host_taken = 1'b1;
+      model_host(host_op_clear, host_op_key);
+    end
+
+    // Mark drops in finish order
+    if (count_record) begin
+      records_seen++;
+      finished++;
+      if (count_drop) begin
+        drops_seen++;
+        output_dropped[finished-1] = 1;
+      end
+    end else if (count_drop) begin
+      $display("FAIL cycle %0d: count_drop without count_record", cycle);
+      errors++;
+    end
+
+    // Check the host record
+    if (host_op_done) begin
+      host_done_count++;
+      if (host_op_record !== host_expected) begin
+        $display("FAIL cycle %0d: host record %h, expected %h", cycle, host_op_record, host_expected);
+        errors++;
+      end
+      host_op_valid = 1'b0;
+    end
+
+    // Check the output stream
+    if (hit_valid && hit_ready) begin
+      while (received < finished && output_dropped[received]) begin
+        received++;
+      end
+      if (received >= outputs.size()) begin
+        $display("FAIL cycle %0d: output %h not expected", cycle, hit_data);
+        errors++;
+      end else begin
+        if (hit_data !== outputs[received]) begin
+          $display("FAIL cycle %0d: output %h, expected %h", cycle, hit_data, outputs[received]);
+          errors++;
+        end
+        received++;
+      end
+    end
+
+    // Remove the taken entry after the edge that takes it
+    @(posedge core_clk);
+    #1;
+    if (taken) begin
+      void'(queue.pop_front());
+    end
+  endtask
+
+  task automatic idle(int cycles);
+    for (int i = 0; i < cycles; i++) begin
+      tick();
+    end
+  endtask
+
+  function automatic logic [47:0] make_hit(logic [9:0] key);
+    return {key, 5'($urandom_range(19)), 16'($urandom), 17'($urandom)};
+  endfunction
+
+  // Run one host op to its end and return the record
+  task automatic host_op(logic clear, logic [9:0] key);
+    host_op_clear = clear;
+    host_op_key = key;
+    host_op_valid = 1'b1;
+    while (host_op_valid) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_idle();
+    int guard = 0;
+    while ((queue.size() != 0 || stats_busy || hit_valid || host_op_valid) && guard < 10000) begin
+      tick();
+      guard++;
+    end
+    idle(4);
+    while (received < finished && output_dropped[received]) begin
+      received++;
+    end
+    if (received != outputs.size()) begin
+      $display("FAIL: %0d outputs expected, %0d arrived or dropped", outputs.size(), received);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_count(logic [9:0] key, int unsigned count);
+    host_op(0, key);
+    if (host_op_record[15:0] !== 16'(count)) begin
+      $display("FAIL: key %h count %0d, expected %0d", key, host_op_record[15:0], count);
+      errors++;
+    end
+  endtask
+
+  task automatic reset_all();
+    core_rst_n = 1'b0;
+    queue.delete();
+    outputs.delete();
+    output_dropped.delete();
+    finished = 0;
+    received = 0;
+    host_op_valid = 1'b0;
+    repeat (2) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Sweep after reset, with a host op waiting for it
+  task automatic test_sweep();
+    int busy_cycles = 0;
+    $display("stats: sweep");
+    reset_all();
+    for (int k = 0; k < 1024; k++) begin
+      model[k] = '0;
+    end
+    host_op_clear = 1'b0;
+    host_op_key = 10'h3FF;
+    host_op_valid = 1'b1;
+    queue.push_back(make_hit(10'h155));
+    while (sweep_busy) begin
+      if (host_op_done || rel_ready) begin
+        $display("FAIL: an op ran during the sweep");
+        errors++;
+      end
+      busy_cycles++;
+      tick();
+    end
+    if (busy_cycles < 511 || busy_cycles > 513) begin
+      $display("FAIL: sweep took %0d cycles", busy_cycles);
+      errors++;
+    end
+    wait_idle();
+
+    // Read every record: all zero but the one hit
+    for (int k = 0; k < 1024; k++) begin
+      host_op(0, 10'(k));
+    end
+  endtask
+
+  // Counts on random keys, both macros
+  task automatic test_counts();
+    $display("stats: counts");
+    for (int i = 0; i < 400; i++) begin
+      queue.push_back(make_hit(10'($urandom_range(15) * 64 + $urandom_range(3))));
+      if ($urandom_range(3) == 0) begin
+        idle($urandom_range(6));
+      end
+    end
+    wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      expect_count(10'(k), model[k][15:0]);
+    end
+  endtask
+
+  // Back-to-back hits on one key, and keys two ops apart
+  task automatic test_forwarding();
+    $display("stats: forwarding");
+    host_op(1, 10'h21);
+    host_op(1, 10'h221);
+    for (int i = 0; i < 30; i++) begin
+      queue.push_back(make_hit(10'h21));
+    end
+    for (int i = 0; i < 30; i++) begin
+      queue.push_back(make_hit(i[0] ? 10'h221 : 10'h21));
+    end
+    for (int i = 0; i < 30; i++) begin
+      queue.push_back(make_hit(i % 3 == 0 ? 10'h221 : 10'h21));
+    end
+    wait_idle();
+    expect_count(10'h21, 65);
+    expect_count(10'h221, 25);
+  endtask
+
+  // Host read and clear meeting hits on one key
+  task automatic test_host_meets_hit();
+    logic [9:0] key = 10'h0C5;
+    $display("stats: host ops meeting hits");
+    host_op(1, key);
+    for (int i = 0; i < 41; i++) begin
+      queue.push_back(make_hit(key));
+    end
+    wait_idle();
+    expect_count(key, 41);
+
+    // Clear with two hits queued: hit, clear, hit
+    queue.push_back(make_hit(key));
+    queue.push_back(make_hit(key));
+    host_op_clear = 1'b1;
+    host_op_key = key;
+    host_op_valid = 1'b1;
+    while (host_op_valid) begin
+      tick();
+    end
+    if (host_op_record[15:0] !== 16'd42) begin
+      $display("FAIL: clear latched count %0d, expected 42", host_op_record[15:0]);
+      errors++;
+    end
+    wait_idle();
+    if (outputs[outputs.size()-2][15:0] !== 16'd42 || outputs[outputs.size()-1][15:0] !== 16'd1) begin
+      $display("FAIL: hit records around the clear");
+      errors++;
+    end
+    expect_count(key, 1);
+
+    // Clear first, then a hit one slot behind it
+    host_op_clear = 1'b1;
+    host_op_key = key;
+    host_op_valid = 1'b1;
+    host_taken = 1'b0;
+    while (!host_taken) begin
+      tick();
+    end
+    queue.push_back(make_hit(key));
+    while (host_op_valid) begin
+      tick();
+    end
+    if (host_op_record[15:0] !== 16'd1) begin
+      $display("FAIL: clear latched count %0d, expected 1", host_op_record[15:0]);
+      errors++;
+    end
+    wait_idle();
+    expect_count(key, 1);
+
+    // Read between hits: 2, read, 3
+    queue.push_back(make_hit(key));
+    host_op_clear = 1'b0;
+    host_op_key = key;
+    host_op_valid = 1'b1;
+    queue.push_back(make_hit(key));
+    while (host_op_valid) begin
+      tick();
+    end
+    wait_idle();
+    expect_count(key, 3);
+  endtask
+
+  // Full output FIFO drops records but still updates the SRAM
+  task automatic test_drop();
+    int drops_before = drops_seen;
+    int records_before = records_seen;
+    $display("stats: drop on a full FIFO");
+    host_op(1, 10'h300);
+    ready_mode = 1;
+    for (int i = 0; i < 7; i++) begin
+      queue.push_back(make_hit(10'h300));
+    end
+    idle(40);
+    if (drops_seen - drops_before != 3 || records_seen - records_before != 7) begin
+      $display("FAIL: %0d drops and %0d records, expected 3 and 7", drops_seen - drops_before, records_seen - records_before);
+      errors++;
+    end
+    ready_mode = 0;
+    wait_idle();
+    expect_count(10'h300, 7);
+    if (outputs[outputs.size()-4][15:0] !== 16'd4 || !output_dropped[outputs.size()-3]) begin
+      $display("FAIL: kept records are not the first four");
+      errors++;
+    end
+  endtask
+
+  // Count saturates at 65535
+  task automatic test_saturation();
+    $display("stats: saturation");
+    host_op(1, 10'h207);
+    wait_idle();
+    u_dut.g_macro[1].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[9'h007] = 64'd65534;
+    model[10'h207] = 54'd65534;
+    for (int i = 0; i < 3; i++) begin
+      queue.push_back(make_hit(10'h207));
+    end
+    wait_idle();
+    expect_count(10'h207, 65535);
+  endtask
+
+  // Random hits, host ops and back pressure
+  task automatic test_random(int steps);
+    $display("stats: %0d random steps", steps);
+    ready_mode = 2;
+    for (int i = 0; i < steps; i++) begin
+      if ($urandom_range(2) == 0 && queue.size() < 4) begin
+        queue.push_back(make_hit(10'($urandom_range(7) * 128 + $urandom_range(1))));
+      end
+      if (!host_op_valid && $urandom_range(9) == 0) begin
+        host_op_clear = $urandom_range(3) == 0;
+        host_op_key = 10'($urandom_range(7) * 128 + $urandom_range(1));
+        host_op_valid = 1'b1;
+      end
+      tick();
+    end
+    ready_mode = 0;
+    wait_idle();
+  endtask
+
+  initial begin
+    test_sweep();
+    test_counts();
+    test_forwarding();
+    test_host_meets_hit();
+    test_drop();
+    test_saturation();
+    test_random(6000);
+
+    // Reset with records in place: the sweep clears them
+    $display("stats: reset and sweep again");
+    reset_all();
+    for (int k = 0; k < 1024; k++) begin
+      model[k] = '0;
+    end
+    idle(520);
+    for (int k = 0; k < 1024; k += 37) begin
+      host_op(0, 10'(k));
+    end
+
+    $display("stats: %0d records, %0d drops, %0d host ops", records_seen, drops_seen, host_done_count);
+    if (errors == 0 && host_done_count > 1000) begin
+      $display("PASS tb_stats");
+    end else begin
+      $display("FAIL tb_stats (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
