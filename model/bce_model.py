@@ -1,5 +1,6 @@
 # Obelisk-BCE reference model
 
+import re
 import sys
 from operator import mul
 from pathlib import Path
@@ -309,6 +310,19 @@ class Engine:
 # Script files
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
+PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "bce_pkg.sv"
+
+
+def read_templates_per_tile(path=PACKAGE):
+    """Return TEMPLATES_PER_TILE from the RTL package; stop on a missing or unaccepted value."""
+    text = Path(path).read_text()
+    found = re.findall(r"^\s*localparam\s+int\s+TEMPLATES_PER_TILE\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit(f"FAIL {path}: expected one 'localparam int TEMPLATES_PER_TILE = N;' line, found {len(found)}")
+    value = int(found[0])
+    if not 3 <= value <= 5:
+        raise SystemExit(f"FAIL {path}: TEMPLATES_PER_TILE = {value} is outside 3..5")
+    return value
 
 
 def read_hex(path):
@@ -352,14 +366,15 @@ def run_script(commands, beats, engine=None, log=print):
     return engine, reads, syncs
 
 
-def replay(folder):
+def replay(folder, templates_per_tile):
     """Replay a case folder on the model and compare it with its expected records and reads."""
     folder = Path(folder)
     commands = [decode_command(word) for word in read_hex(folder / "script.hex")]
     beats = read_hex(folder / "beats.hex")
     expected = read_hex(folder / "records.hex")
-    print(f"replay {folder.name}: {len(commands)} commands, {len(beats)} beats, {len(expected)} records")
-    engine, reads, syncs = run_script(commands, beats)
+    print(f"replay {folder.name}: {len(commands)} commands, {len(beats)} beats, {len(expected)} records, "
+          f"T = {templates_per_tile}")
+    engine, reads, syncs = run_script(commands, beats, Engine(templates_per_tile=templates_per_tile))
     errors = 0
 
     # Compare records and sync indices
@@ -391,7 +406,8 @@ def main(arguments):
     if not folders:
         print(f"FAIL no case folders under {CASES}")
         return 1
-    results = [replay(folder) for folder in folders]
+    templates_per_tile = read_templates_per_tile()
+    results = [replay(folder, templates_per_tile) for folder in folders]
     return 0 if all(results) else 1
 
 

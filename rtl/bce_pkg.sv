@@ -2,7 +2,7 @@
 package bce_pkg;
 
   // Correlator array
-  localparam int TEMPLATES_PER_TILE = 4;
+  localparam int TEMPLATES_PER_TILE = 3;
   localparam int TILES = 4;
   localparam int TEMPLATES = TILES * TEMPLATES_PER_TILE;
 

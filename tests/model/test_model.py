@@ -1,6 +1,7 @@
 # Reference model checks
 
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
@@ -223,6 +224,26 @@ engine.write(COMMAND, 2)
 check("flush releases carriers in order 0..15", [fields(r)["carrier"] for r in engine.records], [4, 9])
 engine.write(COMMAND, 2)
 check("second flush finds nothing held", len(engine.records), 2)
+
+# Package parameter
+print("package")
+check("TEMPLATES_PER_TILE read from the RTL package", read_templates_per_tile() in (3, 4, 5), True)
+
+
+def package_stops(text):
+    with tempfile.TemporaryDirectory() as folder:
+        package = Path(folder) / "bce_pkg.sv"
+        package.write_text(text)
+        try:
+            read_templates_per_tile(package)
+        except SystemExit as stop:
+            print(f"  stopped as expected: {str(stop).removeprefix('FAIL ')}")
+            return True
+    return False
+
+
+check("missing TEMPLATES_PER_TILE stops the reader", package_stops("package bce_pkg;\n  localparam int TILES = 4;\nendpackage\n"), True)
+check("TEMPLATES_PER_TILE of 6 stops the reader", package_stops("  localparam int TEMPLATES_PER_TILE = 6;\n"), True)
 
 failed = results.count(False)
 print(f"{len(results) - failed} passed, {failed} failed")
