@@ -61,3 +61,7 @@ reason = "scan flops are swapped in before placement and stitched after global p
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# The top's feeder and statistics memories, which the tile's bench simulates around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
