@@ -45,6 +45,7 @@ module bce_tb;
   localparam logic [7:0] OP_CORE_RESET = 8'h0A;
   localparam logic [7:0] OP_DROPS = 8'h0B;
   localparam logic [7:0] OP_EXPECT_NONE = 8'h0C;
+  localparam logic [7:0] OP_ORDERED = 8'h0D;
 
   // Sizes and time limits
   localparam int SCRIPT_DEPTH = 16384;
@@ -273,6 +274,9 @@ module bce_tb;
   int expected_index [16][$];
   int record_mode = MODE_EXACT;
   bit expect_none = 1'b0;
+  bit ordered_mode = 1'b0;
+  bit arrival_on = 1'b0;
+  int arrival_log [$];
   bit drops_mode = 1'b0;
   int unsigned drops_base = 0;
   int unsigned phase_expected = 0;
@@ -293,6 +297,7 @@ module bce_tb;
   logic [5:0] reference_slot [16];
   logic [16:0] reference_frame [16];
   logic [15:0] reference_count [1024];
+  logic [4:0] reference_template = '0;
 
   function automatic logic [31:0] config_reset_value(input int index);
     if (index == 1) begin
@@ -333,6 +338,7 @@ module bce_tb;
     for (int key = 0; key < 1024; key++) begin
       reference_count[key] = '0;
     end
+    reference_template = '0;
   endfunction
 
   // Forget everything the core reset clears
@@ -737,6 +743,9 @@ module bce_tb;
     carrier = int'(record[63:60]);
     records_total++;
     records_since_reset++;
+    if (arrival_on) begin
+      arrival_log.push_back(carrier);
+    end
     if (expect_none) begin
       fail($sformatf("record %s arrived where none may", describe_record(record)));
       return;
@@ -752,6 +761,14 @@ module bce_tb;
       return;
     end
     if (!drops_mode) begin
+      // Across carriers too, when the phase is ordered
+      for (int other = 0; other < 16; other++) begin
+        if (ordered_mode && expected_index[other].size() != 0 && expected_index[other][0] < expected_index[carrier][0]) begin
+          fail($sformatf("record %s arrived before records.hex entry %0d of carrier %0d", describe_record(record),
+                         expected_index[other][0], other));
+          return;
+        end
+      end
       if (expected_queue[carrier][0] != record) begin
         fail($sformatf("record mismatch on carrier %0d: got %s, expected %s (records.hex entry %0d)", carrier,
                        describe_record(record), describe_record(expected_queue[carrier][0]),
@@ -837,7 +854,7 @@ module bce_tb;
     if (reference_count[key] != 16'hFFFF) begin
       reference_count[key] = reference_count[key] + 16'd1;
     end
-    expected_queue[carrier].push_back({key, reference_held_frame[carrier], 5'd0, constant_energy(carrier),
+    expected_queue[carrier].push_back({key, reference_held_frame[carrier], reference_template, constant_energy(carrier),
                                        reference_count[key]});
     expected_index[carrier].push_back(-1);
     phase_expected++;
@@ -1462,6 +1479,217 @@ module bce_tb;
     pass();
   endtask
 
+  // Run: service
+
+  // Beats of a constant carrier until its next segment lacks the given number of beats
+  task automatic fill_carrier(input int carrier, input int short);
+    int unsigned target;
+    bit accepted;
+    target = (256 * reference_segments[carrier]) / 5 + 65 - short;
+    while (carrier_beats[carrier] < target) begin
+      send_beat(4'(carrier), constant_beat(carrier), accepted);
+    end
+  endtask
+
+  task automatic wait_engine_idle(input string label);
+    wait_expected_empty(SYNC_TIMEOUT, label);
+    wait_status_clear(32'h1 << STATUS_ENGINE_BUSY, STATUS_TIMEOUT);
+    wait_expected_empty(SYNC_TIMEOUT, label);
+  endtask
+
+  // Carriers of the records since the log was cleared, one entry for each run of equal carriers
+  function automatic string arrival_runs(output int runs [$]);
+    string text;
+    runs.delete();
+    text = "";
+    foreach (arrival_log[entry]) begin
+      if (runs.size() == 0 || runs[runs.size() - 1] != arrival_log[entry]) begin
+        runs.push_back(arrival_log[entry]);
+        text = {text, $sformatf(" %0d", arrival_log[entry])};
+      end
+    end
+    return text;
+  endfunction
+
+  // One carrier gets its segment ready first, the others a few cycles later, in falling order
+  task automatic service_round(input int first, input logic [15:0] others, input int first_segments);
+    int expected [$];
+    int runs [$];
+    string seen;
+    string wanted;
+    bit accepted;
+
+    // Expect round robin from the carrier after the first one
+    expected.push_back(first);
+    wanted = $sformatf(" %0d", first);
+    for (int step = 1; step <= 16; step++) begin
+      if (others[(first + step) % 16]) begin
+        expected.push_back((first + step) % 16);
+        wanted = {wanted, $sformatf(" %0d", (first + step) % 16)};
+      end
+    end
+
+    // Bring every carrier one beat short of a ready segment
+    wait_engine_idle("service round");
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      if (carrier == first || others[carrier]) begin
+        fill_carrier(carrier, 1);
+      end
+    end
+    arrival_log.delete();
+    arrival_on = 1'b1;
+
+    // Make the segments ready
+    fill_carrier(first, 0);
+    if (first_segments > 1) begin
+      fill_carrier(first, 0);
+    end
+    repeat (8) @(posedge core_clk);
+    for (int carrier = 15; carrier >= 0; carrier--) begin
+      if (others[carrier]) begin
+        fill_carrier(carrier, 0);
+      end
+    end
+    wait_engine_idle("service round");
+    arrival_on = 1'b0;
+    seen = arrival_runs(runs);
+    if (runs != expected) begin
+      fail($sformatf("segments served in the order%s after carrier %0d was ready first, expected%s", seen, first,
+                     wanted));
+    end
+    $display("bench: service: carrier %0d first, others 0x%04h: served%s", first, others, seen);
+  endtask
+
+  task automatic run_service();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint unsigned ready_cycle;
+    longint unsigned request_cycle;
+    int meaningful;
+    int plain_edges;
+    int waited_edges;
+    int runs [$];
+    int expected [$];
+    string seen;
+    bit accepted;
+
+    record_mode = MODE_EXACT;
+    reference_on = 1'b1;
+    reference_clear();
+    choose_constant_samples();
+    ready_mode = 0;
+    reg_read(ADDR_INFO, value);
+    template_count = 4 * int'(value[3:0]);
+
+    // Beats at full rate from the end of a core reset, with RUN written while the reset is asserted
+    $display("bench: service: core reset, then 70 beats of carrier 6 while the statistics sweep runs");
+    fork
+      pulse_core_reset(20.0 * core_period_ns);
+      begin
+        #(20ns);
+        config_set(ADDR_CTRL, 32'h1);
+      end
+      begin
+        #(20ns);
+        wait (core_rst_n);
+        for (int beat = 0; beat < 70; beat++) begin
+          send_beat(4'd6, constant_beat(6), accepted);
+          if (carrier_beats[6] == 65) begin
+            ready_cycle = core_cycle;
+          end
+        end
+      end
+    join
+
+    // SEGMENT_COUNT stays 0 while SWEEP_BUSY reads 1, although the segment was ready long before
+    meaningful = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[STATUS_SWEEP_BUSY]) begin
+        break;
+      end
+      reg_read(ADDR_SEGMENT_COUNT, value);
+      request_cycle = transfer_request_cycle;
+      if (value != 32'h0) begin
+        fail($sformatf("SEGMENT_COUNT reads %0d while the statistics sweep runs", value));
+      end
+      if (request_cycle > ready_cycle + 330) begin
+        meaningful++;
+      end
+    end
+    if (meaningful == 0) begin
+      fail("the sweep ended before SEGMENT_COUNT could show a segment that started early");
+    end
+    $display("bench: service: %0d reads of SEGMENT_COUNT 330 or more cycles after the segment was ready read 0 during the sweep",
+             meaningful);
+    wait_engine_idle("sweep");
+
+    // Round robin: carrier 15 first, then the lowest ready carrier, for every lowest carrier
+    for (int lowest = 0; lowest < 15; lowest++) begin
+      service_round(15, (16'h1 << lowest) | ((16'h1 << (lowest + 2)) & 16'h7FFF) | ((16'h1 << (lowest + 5)) & 16'h7FFF), 1);
+    end
+    service_round(15, 16'h0000, 2);
+    service_round(15, 16'h7FFF, 1);
+    service_round(7, 16'hFF7F, 1);
+    service_round(10, 16'h0A41, 1);
+
+    // Flush every held hit, with a FLUSH and COMMIT written while the flush still runs
+    check_reference_idle("round robin");
+    reg_write(ADDR_TEMPLATE, 32'hE4E4_E4E4);
+    reg_write(ADDR_TEMPLATE + 16'd4, 32'hE4E4_E4E4);
+    reg_write(ADDR_COMMAND, 32'h0);
+    plain_edges = transfer_edges;
+    reference_flush();
+    arrival_log.delete();
+    arrival_on = 1'b1;
+    reg_write(ADDR_COMMAND, COMMAND_FLUSH);
+    reg_write(ADDR_COMMAND, COMMAND_FLUSH | COMMAND_COMMIT);
+    waited_edges = transfer_edges;
+    reference_template = 5'd1;
+    if (waited_edges <= plain_edges) begin
+      fail($sformatf("FLUSH and COMMIT took %0d reg_clk edges, a plain write %0d: it met no running flush",
+                     waited_edges, plain_edges));
+    end
+    wait_status_clear(32'h1 << STATUS_COMMIT_PENDING | 32'h1 << STATUS_FLUSH_BUSY, STATUS_TIMEOUT);
+    wait_engine_idle("flush");
+    arrival_on = 1'b0;
+    seen = arrival_runs(runs);
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      expected.push_back(carrier);
+    end
+    if (arrival_log.size() != 16 || runs != expected) begin
+      fail($sformatf("the flush released the carriers in the order%s (%0d records), expected 0 to 15", seen,
+                     arrival_log.size()));
+    end
+    $display("bench: service: flush released carriers%s; a FLUSH and COMMIT that waited %0d edges (plain write %0d) took effect",
+             seen, waited_edges, plain_edges);
+
+    // Template 0 no longer matches a constant carrier, so template 1 wins
+    for (int carrier = 0; carrier < 16; carrier += 5) begin
+      fill_carrier(carrier, 0);
+    end
+    check_reference_idle("after the waited commit");
+    flush_and_check("after the waited commit");
+
+    // Test mode: the core reset comes from its pin, and the register port still works
+    $display("bench: service: test_mode = 1 with scan_en = 0, core reset pulse");
+    test_mode = 1'b1;
+    write_read_back("test mode");
+    pulse_core_reset(2.0 * core_period_ns);
+    write_read_back("test mode after a core reset");
+    check_core_reset_values("test mode");
+    config_set(ADDR_CTRL, 32'h1);
+    fill_carrier(9, 0);
+    check_reference_idle("test mode");
+    test_mode = 1'b0;
+    write_read_back("functional mode again");
+    flush_and_check("functional mode again");
+    if (expected_total() != 0) begin
+      fail("expected records left at the end of the run");
+    end
+    pass();
+  endtask
+
   // Run: registers
 
   task automatic run_registers();
@@ -1869,6 +2097,7 @@ module bce_tb;
                    expected_total());
           finish_phase(label);
           expect_none = 1'b0;
+          ordered_mode = 1'b0;
           drops_mode = 1'b0;
           phase_load(int'(second_argument), phase_end(step + 1));
         end
@@ -1942,6 +2171,10 @@ module bce_tb;
           $display("bench: %s: EXPECT_NONE", label);
           expect_none = 1'b1;
         end
+        OP_ORDERED: begin
+          $display("bench: %s: ORDERED", label);
+          ordered_mode = 1'b1;
+        end
         default: begin
           fail($sformatf("%s: unknown operation 0x%02h", label, op));
         end
@@ -1967,9 +2200,9 @@ module bce_tb;
 
     // Watchdog of the runs written here; +watchdog_ns sets any run's
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    if (test_name == "resets" || test_name == "registers") begin
+    if (test_name == "resets" || test_name == "registers" || test_name == "service") begin
       if (watchdog_ns == 0.0) begin
-        watchdog_ns = (test_name == "resets") ? 6.0e6 : 1.0e6;
+        watchdog_ns = (test_name == "registers") ? 1.0e6 : 6.0e6;
       end
       fork
         begin
@@ -1999,6 +2232,8 @@ module bce_tb;
       run_resets();
     end else if (test_name == "registers") begin
       run_registers();
+    end else if (test_name == "service") begin
+      run_service();
     end else begin
       run_script();
     end
