@@ -48,11 +48,66 @@ module bce_hold
     logic                   started;
   } carrier_fields_t;
 
+  // Input register, cycle 10
+  logic                   input_valid;
+  logic                   input_last;
+  logic [3:0]             input_carrier;
+  logic                   input_hit;
+  logic [4:0]             input_template;
+  logic [METRIC_BITS-1:0] input_metric;
+  logic [ENERGY_BITS-1:0] input_energy;
+  logic [15:0]            input_slot_limit;
+  logic                   input_clk;
+
+  // Find the last phase of a slot for the arriving position, with a slot length of 0 taken as 1
+  logic [15:0] slot_length;
+  logic [15:0] slot_limit;
+
+  assign slot_length = cfg_slot_len[16*pos_carrier +: 16];
+  assign slot_limit = slot_length == 16'd0 ? 16'd0 : slot_length - 16'd1;
+
+  // Take the position stream straight from the center, clocked only on a position
+  bce_clock_gate u_input_gate (
+    .clk       (core_clk),
+    .enable    (pos_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      input_last <= 1'b0;
+      input_carrier <= '0;
+      input_hit <= 1'b0;
+      input_template <= '0;
+      input_metric <= '0;
+      input_energy <= '0;
+      input_slot_limit <= '0;
+    end else begin
+      input_last <= pos_last;
+      input_carrier <= pos_carrier;
+      input_hit <= hit_valid;
+      input_template <= hit_template;
+      input_metric <= hit_metric;
+      input_energy <= hit_energy;
+      input_slot_limit <= slot_limit;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= pos_valid;
+    end
+  end
+
   // Working register of the carrier in its segment
   logic            working_valid;
   carrier_fields_t working;
-  logic            working_active;
+  logic            working_owner;
   logic [3:0]      working_carrier;
+  logic            store;
 
   // Table of the other carriers, the held valid bits apart
   logic [CARRIERS-1:0] table_valid;
@@ -65,21 +120,8 @@ module bce_hold
   logic [2:0] queue_count;
   logic       queue_room;
 
-  // Select the state that the position or the walker works on
-  logic            main_live;
-  logic [3:0]      main_carrier;
-  logic            main_from_table;
-  logic            main_valid;
-  carrier_fields_t main_fields;
-
-  assign main_live = pos_valid | working_active;
-  assign main_carrier = pos_valid ? pos_carrier : working_carrier;
-  assign main_from_table = pos_valid & pos_first;
-  assign main_valid = main_from_table ? table_valid[pos_carrier] : working_valid;
-  assign main_fields = main_from_table ? table_fields[pos_carrier] : working;
-
   // Decide the walker step
-  logic walker_on_main;
+  logic walker_on_working;
   logic walker_held;
   logic walker_release;
   logic walker_advance;
@@ -87,34 +129,19 @@ module bce_hold
   logic flush_table;
 
   assign queue_room = queue_count <= 3'd2;
-  assign walker_on_main = main_live && walker_carrier == main_carrier;
-  assign walker_held = walker_on_main ? main_valid : table_valid[walker_carrier];
+  assign walker_on_working = working_owner && walker_carrier == working_carrier;
+  assign walker_held = walker_on_working ? working_valid : table_valid[walker_carrier];
   assign walker_release = flush_busy & walker_held & queue_room;
   assign walker_advance = flush_busy & (~walker_held | queue_room);
-  assign flush_main = walker_release & walker_on_main;
-  assign flush_table = walker_release & ~walker_on_main;
-
-  // Load the slot counters from the frame offset at the first position after reset
-  logic [15:0] slot_length;
-  logic [21:0] frame_offset;
-  logic [15:0] current_phase;
-  logic [5:0]  current_slot;
-  logic [FRAME_BITS-1:0] current_frame;
-
-  assign slot_length = cfg_slot_len[16*main_carrier +: 16];
-  assign frame_offset = cfg_frame_offset[22*main_carrier +: 22];
-  assign current_phase = main_fields.started ? main_fields.phase : frame_offset[15:0];
-  assign current_slot = main_fields.started ? main_fields.slot : frame_offset[21:16];
-  assign current_frame = main_fields.started ? main_fields.frame : '0;
+  assign flush_main = walker_release & walker_on_working;
+  assign flush_table = walker_release & ~walker_on_working;
 
   // Advance the slot counters
-  logic [16:0] phase_plus;
-  logic        slot_wrap;
-  logic        frame_wrap;
+  logic slot_wrap;
+  logic frame_wrap;
 
-  assign phase_plus = {1'b0, current_phase} + 17'd1;
-  assign slot_wrap = phase_plus >= {1'b0, slot_length};
-  assign frame_wrap = slot_wrap && current_slot == 6'd63;
+  assign slot_wrap = working.phase >= input_slot_limit;
+  assign frame_wrap = slot_wrap && working.slot == 6'd63;
 
   // Compare and select, the one-cycle loop
   logic            held_kept;
@@ -126,29 +153,29 @@ module bce_hold
   logic            next_valid;
   carrier_fields_t next_fields;
 
-  assign held_kept = main_valid & ~flush_main;
-  assign guard_end = main_fields.remain == 16'd0;
-  assign position_release = pos_valid & held_kept & guard_end;
+  assign held_kept = working_valid & ~flush_main;
+  assign guard_end = working.remain == 16'd0;
+  assign position_release = input_valid & held_kept & guard_end;
   assign main_release = position_release | flush_main;
-  assign replace = pos_valid & held_kept & ~guard_end & hit_valid & (hit_metric > main_fields.held_metric);
-  assign open_guard = pos_valid & hit_valid & ~(held_kept & ~guard_end);
+  assign replace = input_valid & held_kept & ~guard_end & input_hit & (input_metric > working.held_metric);
+  assign open_guard = input_valid & input_hit & ~(held_kept & ~guard_end);
 
   always_comb begin
     next_valid = held_kept;
-    next_fields = main_fields;
+    next_fields = working;
 
     // Count down the guard
-    if (pos_valid && held_kept && !guard_end) begin
-      next_fields.remain = main_fields.remain - 16'd1;
+    if (input_valid && held_kept && !guard_end) begin
+      next_fields.remain = working.remain - 16'd1;
     end
 
     // Take the new hit
     if (replace || open_guard) begin
-      next_fields.held_metric = hit_metric;
-      next_fields.held_template = hit_template;
-      next_fields.held_energy = hit_energy;
-      next_fields.held_slot = current_slot;
-      next_fields.held_frame = current_frame;
+      next_fields.held_metric = input_metric;
+      next_fields.held_template = input_template;
+      next_fields.held_energy = input_energy;
+      next_fields.held_slot = working.slot;
+      next_fields.held_frame = working.frame;
     end
 
     // Open the guard, or end it
@@ -160,11 +187,42 @@ module bce_hold
     end
 
     // Step the counters
-    if (pos_valid) begin
-      next_fields.started = 1'b1;
-      next_fields.phase = slot_wrap ? 16'd0 : phase_plus[15:0];
-      next_fields.slot = slot_wrap ? current_slot + 6'd1 : current_slot;
-      next_fields.frame = frame_wrap ? current_frame + 1'b1 : current_frame;
+    if (input_valid) begin
+      next_fields.phase = slot_wrap ? 16'd0 : working.phase + 16'd1;
+      next_fields.slot = slot_wrap ? working.slot + 6'd1 : working.slot;
+      next_fields.frame = frame_wrap ? working.frame + 1'b1 : working.frame;
+    end
+  end
+
+  // Load the working register as the first position enters the input register.
+  // A segment of the carrier whose state the working register still holds, in the loop or
+  // waiting for its store, goes on from the working register instead of the stale entry.
+  logic            load_start;
+  logic            load_bypass;
+  logic            load;
+  logic            load_valid;
+  carrier_fields_t load_fields;
+  logic [21:0]     frame_offset;
+
+  assign load_start = pos_valid & pos_first;
+  assign load_bypass = working_owner && working_carrier == pos_carrier;
+  assign load = load_start & ~load_bypass;
+  assign load_valid = table_valid[pos_carrier] & ~(flush_table && walker_carrier == pos_carrier);
+  assign frame_offset = cfg_frame_offset[22*pos_carrier +: 22];
+
+  // Read the entry of the arriving carrier
+  always_comb begin
+    load_fields = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      load_fields = load_fields | ({$bits(carrier_fields_t){pos_carrier == 4'(c)}} & table_fields[c]);
+    end
+
+    // Start the slot counters from the frame offset before the first position after reset
+    if (!load_fields.started) begin
+      load_fields.phase = frame_offset[15:0];
+      load_fields.slot = frame_offset[21:16];
+      load_fields.frame = '0;
+      load_fields.started = 1'b1;
     end
   end
 
@@ -172,7 +230,7 @@ module bce_hold
   logic working_enable;
   logic working_clk;
 
-  assign working_enable = pos_valid | flush_main;
+  assign working_enable = load | input_valid | flush_main;
 
   bce_clock_gate u_working_gate (
     .clk       (core_clk),
@@ -184,38 +242,43 @@ module bce_hold
   always_ff @(posedge working_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       working <= '0;
+    end else if (load) begin
+      working <= load_fields;
     end else begin
       working <= next_fields;
     end
   end
 
+  // Mark the working register as the carrier's live state from its load until its store
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       working_valid <= 1'b0;
-      working_active <= 1'b0;
+      working_owner <= 1'b0;
       working_carrier <= '0;
+      store <= 1'b0;
     end else begin
-      if (working_enable) begin
+      if (load) begin
+        working_valid <= load_valid;
+      end else if (input_valid || flush_main) begin
         working_valid <= next_valid;
       end
-      if (pos_valid) begin
-        working_active <= ~pos_last;
+      if (load_start) begin
+        working_owner <= 1'b1;
         working_carrier <= pos_carrier;
+      end else if (store && !input_valid) begin
+        working_owner <= 1'b0;
       end
+      store <= input_valid & input_last;
     end
   end
 
-  // Store the state after the last position, one gate an entry
-  logic store;
-
-  assign store = pos_valid & pos_last;
-
+  // Store the working register a cycle after the last position, one gate an entry
   for (genvar c = 0; c < CARRIERS; c++) begin : g_table
     logic            entry_enable;
     logic            entry_clk;
     carrier_fields_t entry_fields;
 
-    assign entry_enable = store && pos_carrier == 4'(c);
+    assign entry_enable = store && working_carrier == 4'(c);
 
     bce_clock_gate u_entry_gate (
       .clk       (core_clk),
@@ -228,7 +291,7 @@ module bce_hold
       if (!core_rst_n) begin
         entry_fields <= '0;
       end else begin
-        entry_fields <= next_fields;
+        entry_fields <= working;
       end
     end
 
@@ -241,8 +304,8 @@ module bce_hold
       table_valid <= '0;
     end else begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (store && pos_carrier == 4'(c)) begin
-          table_valid[c] <= next_valid;
+        if (store && working_carrier == 4'(c)) begin
+          table_valid[c] <= working_valid & ~flush_main;
         end else if (flush_table && walker_carrier == 4'(c)) begin
           table_valid[c] <= 1'b0;
         end
@@ -270,7 +333,7 @@ module bce_hold
   logic [RECORD_BITS-1:0] main_record;
   logic [RECORD_BITS-1:0] table_record;
 
-  assign main_record = {main_carrier, main_fields.held_slot, main_fields.held_template, main_fields.held_energy, main_fields.held_frame};
+  assign main_record = {working_carrier, working.held_slot, working.held_template, working.held_energy, working.held_frame};
   assign table_record = {walker_carrier, table_fields[walker_carrier].held_slot, table_fields[walker_carrier].held_template, table_fields[walker_carrier].held_energy, table_fields[walker_carrier].held_frame};
 
   // Queue the releases
@@ -296,12 +359,24 @@ module bce_hold
   assign rel_template = head_record[ENERGY_BITS+FRAME_BITS +: 5];
   assign rel_energy = head_record[FRAME_BITS +: ENERGY_BITS];
   assign rel_frame = head_record[FRAME_BITS-1:0];
-  assign hold_busy = rel_valid;
+
+  // Count a position in the input register as busy, since its release is still to come
+  assign hold_busy = rel_valid | input_valid;
+
+  /* verilator lint_off SYNCASYNCNET */
 
   // Check that a position release never meets a full queue
-  /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !position_release || queue_count != 3'd4)
     else $error("position release met a full queue");
+
+  // Check that a load never drops another carrier's state before its store
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !load || !working_owner || (store && !input_valid))
+    else $error("segment start of carrier %0d met the unstored state of carrier %0d", pos_carrier, working_carrier);
+
+  // Check that the input register works on the working register's carrier
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !input_valid || (working_owner && input_carrier == working_carrier))
+    else $error("position of carrier %0d met the working register of carrier %0d", input_carrier, working_carrier);
+
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

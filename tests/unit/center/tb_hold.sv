@@ -6,7 +6,7 @@ module tb_hold;
   timeprecision 100ps;
 
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
 
   logic                       pos_valid = 1'b0;
   logic                       pos_first = 1'b0;
@@ -82,6 +82,14 @@ module tb_hold;
   int cycle = 0;
   int pop_mode = 0;
   int flush_on_working = 0;
+
+  // Position in the hold's input register, stepped in the next cycle
+  bit          pending_valid = 0;
+  int          pending_carrier;
+  bit          pending_hit;
+  int unsigned pending_template;
+  int unsigned pending_metric;
+  int unsigned pending_energy;
 
   function automatic logic [47:0] model_record(int carrier);
     return {4'(carrier), 6'(model[carrier].held_slot), 5'(model[carrier].held_template), 16'(model[carrier].held_energy), 17'(model[carrier].held_frame)};
@@ -165,7 +173,9 @@ module tb_hold;
     void'(expected[carrier].pop_front());
   endtask
 
-  // Run one cycle: drive the position, follow the walker, pop the queue
+  // Run one cycle: drive the position, follow the walker, step the registered position, pop
+  // the queue. The hold registers each position first, so the walker of this cycle acts
+  // before the position driven in the previous cycle.
   task automatic tick(bit valid, bit first, bit last, int carrier, bit hit, int unsigned template_number, int unsigned metric, int unsigned energy);
     @(negedge core_clk);
     cycle++;
@@ -202,9 +212,16 @@ module tb_hold;
       errors++;
     end
 
-    if (valid) begin
-      model_position(carrier, hit, template_number, metric, energy);
+    if (pending_valid) begin
+      model_position(pending_carrier, pending_hit, pending_template, pending_metric, pending_energy);
     end
+    pending_valid = valid;
+    pending_carrier = carrier;
+    pending_hit = hit;
+    pending_template = template_number;
+    pending_metric = metric;
+    pending_energy = energy;
+
     if (rel_valid && rel_ready) begin
       check_pop();
     end
@@ -262,6 +279,7 @@ module tb_hold;
 
   task automatic reset_all();
     core_rst_n = 1'b0;
+    pending_valid = 0;
     for (int c = 0; c < CARRIERS; c++) begin
       model[c] = '{default: 0};
       expected[c].delete();
@@ -285,14 +303,15 @@ module tb_hold;
     add_hit(76, 100);
     segment(3, 256, 63);
 
-    // Check the release cycle: hit at 10 releases at position 75, the next guard opens there
+    // Check the release cycle: hit at 10 releases at position 75, one cycle after it is driven,
+    // and the next guard opens there
     reset_all();
     add_hit(10, 500);
     base = cycle;
     for (int i = 0; i < 100; i++) begin
       tick(1, i == 0, i == 99, 4, i == 10 || i == 75, 1, 600, 7);
-      if (u_dut.position_release !== (i == 75)) begin
-        $display("FAIL: position %0d release %b", i, u_dut.position_release);
+      if (u_dut.position_release !== (i == 76)) begin
+        $display("FAIL: position %0d release %b", i - 1, u_dut.position_release);
         errors++;
       end
     end
@@ -342,7 +361,7 @@ module tb_hold;
       for (int k = 0; k < 4; k++) begin
         add_hit(k * 65, 100 + k);
       end
-      segment(6, 256, 0);
+      segment(6, 256, 1);
       for (int k = 0; k < 4; k++) begin
         add_hit(k * 65 + 1, 100 + k);
       end
@@ -358,7 +377,7 @@ module tb_hold;
     cfg_guard = 16'd200;
     for (int c = 0; c < CARRIERS; c += 3) begin
       add_hit(250, 100 + c);
-      segment(c, 256, 0);
+      segment(c, 256, 1);
     end
     flush();
     idle(100);
@@ -370,7 +389,7 @@ module tb_hold;
 
     // Flush while carrier 9 runs its segment with a hit held
     add_hit(250, 100);
-    segment(8, 256, 0);
+    segment(8, 256, 1);
     add_hit(3, 700);
     add_hit(120, 50);
     for (int i = 0; i < 256; i++) begin
@@ -386,8 +405,47 @@ module tb_hold;
     drain();
   endtask
 
+  // Flush at each cycle around a change of segment, with the walker meeting the ending or
+  // the starting carrier before, between and after the two segments
+  task automatic boundary_case(int first_carrier, int second_carrier, int gap, int flush_tick);
+    reset_all();
+    cfg_guard = 16'd200;
+    if (second_carrier != first_carrier) begin
+      add_hit(35, 300);
+      segment(second_carrier, 40, 63);
+    end
+    for (int i = 0; i < 80 + gap; i++) begin
+      bit valid = i < 40 || i >= 40 + gap;
+      int index = i < 40 ? i : i - 40 - gap;
+      int carrier = i < 40 ? first_carrier : second_carrier;
+      if (i == flush_tick) begin
+        flush_start = 1'b1;
+      end
+      tick(valid, index == 0, index == 39, carrier, i == 5 || i == 43 + gap, 1, i < 40 ? 100 : 200, 7);
+      flush_start = 1'b0;
+    end
+    idle(10);
+    flush();
+    idle(40);
+    drain();
+  endtask
+
+  task automatic test_boundary();
+    $display("hold: flush around segment changes");
+    for (int gap = 0; gap <= 3; gap++) begin
+      for (int flush_tick = 25; flush_tick <= 46 + gap; flush_tick++) begin
+        boundary_case(5, 5, gap, flush_tick);
+        if (gap > 0) begin
+          boundary_case(5, 7, gap, flush_tick);
+        end
+      end
+    end
+  endtask
+
   // Random segments, hits, stalls, guards and flushes against the model
   task automatic test_random(int segments);
+    int previous = -1;
+    int gap = 0;
     $display("hold: %0d random segments", segments);
     reset_all();
     for (int c = 0; c < CARRIERS; c++) begin
@@ -402,6 +460,13 @@ module tb_hold;
         cfg_guard = 16'($urandom_range(120, 64));
       end
       pop_mode = $urandom_range(2);
+
+      // Keep one idle cycle at least between segments of two carriers
+      if (previous >= 0 && carrier != previous && gap == 0) begin
+        idle(1);
+      end
+      previous = carrier;
+
       for (int i = 0; i < length; i++) begin
         bit hit = $urandom_range(99) < rate;
         if (s % 9 == 4 && i == length / 2) begin
@@ -414,7 +479,8 @@ module tb_hold;
         tick(1, i == 0, i == length - 1, carrier, hit, $urandom_range(15), 1000 + $urandom_range(5), $urandom_range(65535));
         flush_start = 1'b0;
       end
-      idle($urandom_range(63));
+      gap = $urandom_range(63);
+      idle(gap);
     end
     flush();
     idle(200);
@@ -428,6 +494,7 @@ module tb_hold;
     test_table();
     test_slots();
     test_flush();
+    test_boundary();
     test_random(300);
 
     $display("hold: %0d releases expected, %0d received, %0d by flush, %0d of them from the working register", releases_expected, releases_received, flush_releases, flush_on_working);
