@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before any design work. The
 review worked concrete cases through the plan and recomputed its budgets,
 and it kept only faults that it could show with a failing case. Each fault,
 the fix that went into the plan and the test or run that covers it are
-listed below. A status of planned means that the check has not been run on
-this design yet.
+listed below. A status of passed means that the check passes on the present
+RTL. The whole testbench passes (``signoff run`` with ``--only
+design,bench`` gives 11 of 11 runs). A status of planned means that the
+check has not been run on this design yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,9 @@ this design yet.
      - A template hits only when its metric is greater than the threshold
        and the energy is at least ``MIN_ENERGY``, which cannot be set below
        1. The rule reaches the tiles as an all-ones threshold.
-     - Bench run ``quiet``
-     - planned
+     - Bench run ``quiet``, with silent and low-noise carriers and weak
+       noise below ``MIN_ENERGY``, expects no record
+     - passed
    * - 2
      - Templates are loaded while the engine is idle, with the tile's root
        clock gate closed. A template bank below that gate gets no edge, and
@@ -39,8 +42,9 @@ this design yet.
      - The template banks have their own gates, fed from the tile's clock
        pin beside the root gate and enabled by ``tpl_we`` and
        ``tpl_commit``.
-     - Bench run ``idle_load``
-     - planned
+     - Bench run ``idle_load`` loads and commits templates with no samples
+       flowing, then finds a planted burst of the replaced template
+     - passed
    * - 3
      - A 64-bit template is written as two 32-bit halves. A segment that
        starts between the two writes is judged against half-old, half-new
@@ -48,8 +52,10 @@ this design yet.
      - serious
      - Writes go to a shadow bank. A commit copies the whole bank in a fill
        cycle, and ``COMMIT_PENDING`` holds back further writes until then.
-     - Bench run ``reload``
-     - planned
+     - Bench run ``reload`` (shadow writes that straddle segment starts and
+       a commit while traffic runs, every record against the model). Bench
+       run ``templates`` (a new bank committed for each phase)
+     - passed
    * - 4
      - A segment needs 321 raw samples for its 319 products. Unpacking one
        sample a cycle costs two cycles at each segment change, 93.7 Msps
@@ -58,8 +64,8 @@ this design yet.
      - The reader unpacks from a two-beat register and prefetches, so the
        next segment's history samples are at hand in its first cycle.
      - Sign-off goal ``bench_segment_cycles`` (at most 319), from bench run
-       ``workload``
-     - planned
+       ``workload``, which measures 319
+     - passed
    * - 5
      - After a core reset, the first segment of a carrier replays history
        from ring words not written since the reset, and the first hit on a
@@ -68,9 +74,11 @@ this design yet.
      - The first 65 samples of a carrier after a reset serve only as
        history. A sweep of 512 addresses clears both statistics macros after
        each core reset, and nothing starts before it ends.
-     - Four-state simulation ``scripts/xcheck_netlist.sh``. Bench run
-       ``core_reset``
-     - planned
+     - Bench run ``core_reset`` (a core reset in mid-traffic, then first
+       records and first hits against the model). Bench run ``service`` (no
+       segment starts during the sweep). Four-state (Icarus) netlist
+       simulation
+     - bench passed, four-state planned
    * - 6
      - With a guard of 0 or 1 the hold can release a hit every cycle or
        two. Each update needs a read and a write, 100% to 200% of one SRAM
@@ -79,8 +87,9 @@ this design yet.
      - The guard register stores at least 64. A queue of four sits in front
        of the statistics unit, host operations share its pipeline and the
        flush is paced.
-     - Bench run ``guard``
-     - planned
+     - Bench run ``guard``, with the guard at its minimum, hits on adjacent
+       slots, host reads and a flush in the same interval
+     - passed
    * - 7
      - The tile's Metal5 straps run parallel to the Metal1 rails and never
        cross them, so the tile grid does not reach the cells.
@@ -96,7 +105,7 @@ this design yet.
      - minor
      - Tiles of about 720 um and a top of about 2.98 x 2.39 mm, fixed from
        measured areas at RTL freeze.
-     - ``scripts/utilization.tcl``
+     - Utilization script ``scripts/utilization.tcl`` at RTL freeze
      - planned
    * - 9
      - At T = 5 there are 20 templates, and a 4-bit waveform field cannot
@@ -104,15 +113,19 @@ this design yet.
      - minor
      - The waveform field is 5 bits wide from the start, and the record is
        the 10-bit key and 54 bits of fields.
-     - Model check ``tests/model/test_model.py`` for template 19
-     - planned
+     - Model check ``tests/model/test_model.py``, which runs the model at
+       T = 5 and checks a record with template 19. The RTL is built at
+       T = 3, so no bench run covers this case.
+     - passed
    * - 10
      - A reset synchronizer on a scan chain shifts a 0 into its last stage,
        which resets its whole domain and the chain contents during shift.
      - minor
      - In ``test_mode`` each domain's reset comes straight from its pin.
-     - Scan shift simulation ``scripts/scan_shift.sh``
-     - planned
+     - Bench run ``service`` (a core reset pulse in ``test_mode``, then
+       register accesses and traffic). Scan shift simulation through every
+       chain
+     - bench passed, scan shift planned
 
 The review found no fault in the mode names, clock periods, uncertainty or
 port budgets, in the SRAM read budget with capture registers at the pins, in
@@ -141,8 +154,9 @@ Two cases found in a later review changed the architecture.
      - serious
      - The commit applies at once when no window is in the tiles and no
        segment is producing windows.
-     - Bench run ``idle_load``
-     - planned
+     - Bench run ``idle_load`` commits with no samples arriving and then
+       writes the shadow bank
+     - passed
    * - 12
      - A host clear ran in its own SRAM slot beside the hit updates. A hit
        update that had read the record before the clear wrote back the old
@@ -154,5 +168,7 @@ Two cases found in a later review changed the architecture.
        with the same forwarding as hits. The SRAM alternates read and write
        slots, and the 64-bit record is latched for the host's two 32-bit
        reads.
-     - Bench run ``guard``. Statistics unit test ``tests/unit/center``
-     - planned
+     - Bench run ``guard`` (a read-and-clear while hits on its key run).
+       Statistics unit test ``tests/unit/center/tb_stats.sv`` (host read
+       and clear meeting hits on one key)
+     - passed

@@ -177,7 +177,9 @@ load.
      - Scan chain outputs
 
 In ``func`` mode you hold ``scan_en`` and ``test_mode`` at 0. In ``shift``
-mode both are 1 and both clocks run at 25 MHz. Bits 4t+m of ``scan_in`` and
+mode both are 1 and both clocks run at 25 MHz. With ``test_mode`` at 1 the
+register port and the stream behave as in ``func`` mode, apart from the
+reset release given in Resets at the ports. Bits 4t+m of ``scan_in`` and
 ``scan_out`` carry chain m of tile t, bits 16 to 22 the top's ``core_clk``
 chains and bit 23 its ``reg_clk`` chain.
 
@@ -187,7 +189,8 @@ Tile ports
 
 All pins of ``bce_tile`` are on the edge that faces the center column. All
 signals run on ``core_clk``. The tile's input register and output register
-sit at its pins.
+sit at its pins. T, the number of templates per tile, is 3, so the tile has
+523 pins.
 
 .. list-table::
    :header-rows: 1
@@ -224,11 +227,11 @@ sit at its pins.
      - Metrics valid, six cycles after ``win_valid`` at the tile pins
    * - ``met_value``
      - out
-     - 21T
+     - 63 (21T)
      - Metric of template j at [21j+20:21j], held while ``met_valid`` is 0
    * - ``met_hit``
      - out
-     - T
+     - 3 (T)
      - Bit j: metric j is greater than the threshold. 0 while ``met_valid``
        is 0.
    * - ``tpl_we``
@@ -422,7 +425,7 @@ register.
      - ``INFO``
      - RO
      - [3:0] T, [7:4] tiles (4), [15:8] carriers (16)
-     - 0x0000_1044 at T = 4
+     - 0x0000_1043
    * - 0x0010
      - ``COMMAND``
      - WO
@@ -493,10 +496,10 @@ register.
      - RW
      - [21:16] slot, [15:0] phase of carrier c at its first window position
      - 0
-   * - 0x1000 + 8g + 4h
+   * - 0x1000 + 8g + 4h (0x1000 to 0x105C)
      - ``TEMPLATE[g]`` half h
      - WO
-     - [2i+1:2i] code of symbol 16h+i of template g (g below 4T)
+     - [2i+1:2i] code of symbol 16h+i of template g (g = 0 to 11)
      - 0
 
 The five counters are 32 bits wide and wrap. Only a core reset clears them.
@@ -507,9 +510,10 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
    the active banks. ``FLUSH_BUSY`` is 1 from a ``FLUSH`` until the last
    flush release has entered the statistics queue. ``ENGINE_BUSY`` is 1
    while a segment is being read, while a product, window, metric or hit
-   is in flight, and while the release queue or the statistics pipeline
-   holds an operation. It does not cover the output FIFO, and it can be 0
-   between segments while beats arrive. Templates loaded, no samples and a
+   is in flight, while a position is in the hold's input register, and
+   while the release queue or the statistics pipeline holds an operation.
+   It does not cover the output FIFO, and it can be 0 between segments
+   while beats arrive. Templates loaded, no samples and a
    quiet port give ``ENGINE_BUSY`` = 0, the idle state.
 
 ``COMMAND``
@@ -517,9 +521,11 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
    the active bank in the first cycle with no window in the window register
    or the tiles and none entering the window register in the next cycle,
    and at once when no segment runs. A ``COMMIT`` while the commit is
-   pending has no further effect. ``FLUSH`` releases every held hit (see
-   the Obelisk-BCE specification, section Hit hold). A write with both bits
-   set does both.
+   pending has no further effect. ``FLUSH`` releases every held hit,
+   carrier by carrier in the order 0 to 15 (see the Obelisk-BCE
+   specification, section Hit hold). A write with both bits set does both.
+   A write with ``FLUSH`` set while ``FLUSH_BUSY`` is 1 waits as a whole
+   (see Requests that meet).
 
 ``STATS_CMD``
    Runs a host read (``CLEAR`` = 0) or a host clear (``CLEAR`` = 1) of the
@@ -532,9 +538,9 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
 ``TEMPLATE[g]``
    Template g is template g mod T of tile g / T. A write goes to the shadow
    bank and has no effect on the correlation until a commit. A write with g
-   of 4T or more is ignored. A template takes two writes, half 0 for symbols
-   0 to 15 and half 1 for symbols 16 to 31. Code k of a symbol stands for
-   the differential symbol j\ :sup:`k`.
+   of 12 or more (0x1060 to 0x10FC) is ignored. A template takes two
+   writes, half 0 for symbols 0 to 15 and half 1 for symbols 16 to 31. Code
+   k of a symbol stands for the differential symbol j\ :sup:`k`.
 
 ``FRAME_OFFSET[c]``
    Loaded into the slot counters of carrier c only at its first window
@@ -591,7 +597,9 @@ Resets at the ports
 
 You can assert both resets in any order or overlap, each for at least its
 own minimum. The reasons for these lengths are given in the Obelisk-BCE
-specification, section Resets.
+specification, section Resets. The two edges after release apply with
+``test_mode`` at 0. With ``test_mode`` at 1 each domain's reset comes
+straight from its pin, and the domain leaves reset when the pin rises.
 
 
 Requests that meet
@@ -636,9 +644,11 @@ order, and the result is always that of one order.
        release of another is free. One held hit gives one release, from its
        guard or from the flush, not both. A hit held after the flush has
        passed its carrier stays held.
-   * - ``FLUSH`` while ``FLUSH_BUSY`` = 1
-     - The write waits, unacknowledged, until ``FLUSH_BUSY`` falls, then
-       starts a new flush.
+   * - ``COMMAND`` with ``FLUSH`` set while ``FLUSH_BUSY`` = 1
+     - The whole write waits, unacknowledged, until ``FLUSH_BUSY`` falls.
+       It then takes effect and is acknowledged. A new flush starts, and
+       when ``COMMIT`` is set too, ``COMMIT_PENDING`` is set with it. A
+       ``COMMAND`` with only ``COMMIT`` set does not wait for the flush.
    * - ``STATS_CMD`` while ``SWEEP_BUSY`` = 1
      - The write waits, unacknowledged, until the sweep ends.
    * - Configuration write while windows flow

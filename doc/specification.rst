@@ -48,7 +48,7 @@ Samples pass through the units in the order of the table.
      - flops
    * - Center
      - ``bce_center``
-     - Reduce of the 4T metrics to one merged hit
+     - Reduce of the 12 metrics to one merged hit
      - flops
    * - Hold
      - ``bce_hold``
@@ -68,10 +68,55 @@ Samples pass through the units in the order of the table.
      - flops
 
 T is the number of templates per tile, the parameter ``TEMPLATES_PER_TILE``
-in ``bce_pkg``. Its present value is 4, which gives 16 templates. It will be
-set to 3, 4 or 5 from the cell counts of trial synthesis. T changes the size
-of the tile, the width of the metric bus and the reduce, and ``INFO.T``. The
+in ``bce_pkg``. It is 3, which gives 12 templates. T changes the size of the
+tile, the width of the metric bus and the reduce, and ``INFO.T``. The
 throughput, the record layout and the register map do not depend on it.
+
+The Obelisk-BCE requirements accept T from 3 to 5 and give about 77,000
+placed cells for the four tiles and the top. T was set from the cell counts
+of trial synthesis runs of ``bce_tile``, to which the top's own synthesis
+adds 33,760 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 20 26
+
+   * - Synthesis of ``bce_tile``
+     - T
+     - Tile cells
+     - Four tiles and the top
+   * - Flow synthesis, with buffers
+     - 3
+     - 24,470
+     - 131,640
+   * - Flow synthesis, with buffers
+     - 4
+     - 38,479
+     - 187,676
+   * - Flow synthesis, without buffers
+     - 3
+     - 22,212
+     - 122,608
+   * - Flow synthesis, without buffers
+     - 4
+     - 29,002
+     - 149,768
+   * - Plain synthesis, typical library
+     - 3
+     - 13,722
+     - 88,648
+   * - Plain synthesis, typical library
+     - 4
+     - 17,963
+     - 105,612
+   * - Plain synthesis, typical library
+     - 5
+     - 22,194
+     - 122,536
+
+Every total is above 77,000, and each grows with T, so T = 3, the lowest
+value allowed, comes nearest to the requirement. These are synthesis counts
+before placement.
 
 
 Pipeline
@@ -124,7 +169,7 @@ equal by construction.
      - Center
      - top
    * - 8
-     - Reduce 4T to 4 (best of each tile)
+     - Reduce 12 to 4 (best of each tile)
      - Center
      - top
    * - 9
@@ -132,7 +177,11 @@ equal by construction.
      - Center
      - top
    * - 10
-     - Hit hold working register
+     - Hold input register (position stream)
+     - Hold
+     - top
+   * - 11
+     - Hold working register
      - Hold
      - top
 
@@ -140,9 +189,10 @@ The window register drives the tile pins with no logic in between, and the
 center input register takes the tile outputs directly, because both buses
 cross about a millimetre of the top. The side band of the window (valid,
 first and last position of a segment, carrier, energy) is delayed by nine
-cycles to meet the merged hit. The hold works at cycle 10, after the merged
-hit, so it is outside the latency limit. If layout finds a long path ahead of
-the merged hit, one more stage fits in the limit. The feeder stages ahead of
+cycles to meet the merged hit. The hold registers the position stream at
+cycle 10 and updates its working register at cycle 11, after the merged hit,
+so it is outside the latency limit. If layout finds a long path ahead of the
+merged hit, one more stage fits in the limit. The feeder stages ahead of
 the window register (ring read, capture, unpack, product) are not part of
 the limit.
 
@@ -206,8 +256,24 @@ A segment is ready when its carrier has written at least 65 beats from the
 segment's start beat. After a core reset the first segment of a carrier is
 therefore ready when its 65th beat is written. Samples 0 to 64 serve only
 as history for the first products, and no window is formed from a word that
-was not written since the reset. The scheduler picks carriers with a ready
-segment in round robin order, and segments follow each other without a gap.
+was not written since the reset.
+
+The scheduler selects one segment at a time. It serves the lowest-numbered
+carrier that has a ready segment and is numbered above the last carrier
+served. When there is none, it serves the lowest-numbered carrier with a
+ready segment, so the order wraps from 15 to 0. After a core reset the last
+carrier served counts as 15, and the first selection goes to the
+lowest-numbered ready carrier. A carrier's segments are served in order.
+
+The scheduler sees a segment as ready two cycles after the ring writer takes
+the beat that completes it. The first product of a selected segment leaves the
+feeder nine cycles after the selection, and the next selection can be made
+319 cycles after the previous one, eight cycles before the current segment's
+last product leaves the feeder. When a segment is ready by then, its first
+product follows the last product of the current segment in the next cycle,
+and the segments run back to back at 319 cycles each. Otherwise the
+scheduler selects the next segment in the cycle in which it becomes ready.
+No segment is selected while the statistics sweep runs (see Statistics).
 
 The reader needs one SRAM read every five cycles. It unpacks from a register
 of two beats (ten samples) and fetches the first beats of the next segment
@@ -356,12 +422,23 @@ Hit hold
 
 The hold keeps one hit per burst. Its state per carrier is the held hit
 (valid, metric, template, energy, slot, frame), the number of guard
-positions that remain (16 bits) and the slot counters. The active carrier's
-state sits in one working register, because the compare and select form a
-loop of one cycle. The other carriers' state is kept in a table of 16
-entries. The working register is loaded from the table at the carrier's
-first position of a segment and stored after its last, with a bypass when
-two segments of one carrier follow each other.
+positions that remain (16 bits) and the slot counters. The state of the
+carrier whose segment runs sits in one working register, because the
+compare and select form a loop of one cycle. The other carriers' state is
+kept in a table of 16 entries.
+
+The position stream from the center enters the hold's input register at
+cycle 10, with no logic in front of it. When a segment's first position
+enters the input register, the working register is loaded from the
+carrier's table entry at the same clock edge. The compare-and-select loop
+then applies each position in the input register to the working register
+and writes the result back at cycle 11. In the cycle after the last
+position of the segment, the working register is stored into the table. When the next segment of the same carrier arrives while its state is
+still in the working register, the hold continues from the working register
+and does not load the table entry (the bypass). A segment of another carrier
+needs at least one cycle without a position after the previous segment, so
+that the store comes before its load. The 63 fill cycles of every segment
+always give that gap.
 
 For each window position of a carrier, in order, with h the merged hit at
 that position:
@@ -387,7 +464,9 @@ hit of every carrier, active or not, in the order 0 to 15, one at a time at
 the rate of the statistics unit. A carrier with nothing held is skipped.
 After its flush release a carrier is in the state of an ended guard, and its
 slot counters are not changed. ``STATUS.FLUSH_BUSY`` is 1 from the command
-until the last flush release has entered the statistics queue. The order
+until the last flush release has entered the statistics queue. A
+``COMMAND`` write that sets ``FLUSH`` during a flush waits until the flush
+ends (see the Obelisk-BCE interface, section Requests that meet). The order
 between a flush release and a position release of another carrier is not
 fixed. For one carrier, a held hit is released once, by its guard or by the
 flush.
@@ -580,8 +659,8 @@ on a 16-bit bus with 32-bit data, decoded in full.
    * - 0x0104 + 8c
      - ``FRAME_OFFSET[c]``
      - Slot counters
-   * - 0x1000 + 8g + 4h
-     - ``TEMPLATE[g]`` half h
+   * - 0x1000 to 0x105C
+     - ``TEMPLATE[g]`` half h, at 0x1000 + 8g + 4h (g = 0 to 11)
      - Shadow template bank of tile g/T, template g mod T
 
 
@@ -648,8 +727,8 @@ Window bus
 
 Every cycle the window register sends 32 taps of 12 bits (384 bits), the
 21-bit threshold and the valid bit to all four tiles, 406 bits. Each tile
-returns T metrics of 21 bits, T hit bits and a valid bit, 89 bits at T = 4,
-and 16 metrics come back in all.
+returns T metrics of 21 bits, T hit bits and a valid bit, 67 bits at T = 3
+(a 63-bit metric bus and three hit bits), and 12 metrics come back in all.
 
 Statistics rate
 ---------------
@@ -747,10 +826,11 @@ one long edge. The north row is placed R0 and the south row MX, so both face
 the core. The read capture registers sit at the macro pins.
 
 The tile is laid out with all its pins on its east edge, on Metal3 with two
-tracks of 0.42 um per pin. At T = 4 it has 545 pins, which take about
-458 um, 64% of a 720 um edge (567 pins and 66% at T = 5). Placed R0, MY, MX
-and R180, each copy faces the center column with that edge. The channel
-between the two tiles of a column is plain routing, at most 50 um wide.
+tracks of 0.42 um per pin. At T = 3 it has 523 pins, which take about
+439 um, 61% of a 720 um edge (567 pins and 66% at T = 5, the largest value
+allowed). Placed R0, MY, MX and R180, each copy faces the center column with
+that edge. The channel between the two tiles of a column is plain routing,
+at most 50 um wide.
 
 The tile's input and output registers sit at its pins, so inside the tile
 the window and metric paths are short. The port budgets of the tile give the
@@ -900,9 +980,13 @@ Resets
 asynchronously and released through a reset synchronizer in its own domain
 (``bce_reset_sync``: two flops, cleared by the pin, the first taking a
 constant 1). The domain's registers leave reset at the second clock edge
-after the pin rises. In ``test_mode`` the domain's reset comes straight from
-its pin, so the synchronizer flops can shift on the scan chains without
-resetting their domain.
+after the pin rises.
+
+In test mode (``test_mode`` = 1) each domain's reset comes straight from its
+pin, so the synchronizer flops can shift on the scan chains without
+resetting their domain. The domain then leaves reset when its pin rises,
+not at the second clock edge after it. The register port and the stream
+otherwise behave as in functional mode.
 
 Core reset alone
 ----------------
