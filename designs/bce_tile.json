@@ -56,7 +56,9 @@
       "+test=guard",
       "+test=backpressure",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=templates",
+      "+test=service"
     ]
   },
   "spec": "doc/specification.rst",
