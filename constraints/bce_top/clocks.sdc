@@ -1,0 +1,6 @@
+# Top clocks
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 0.26 [get_clocks {core_clk reg_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk reg_clk}]

@@ -1,0 +1,9 @@
+# Top drivers and loads
+
+# Drive every input from a four-times buffer and load every output with 30 fF
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.030 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set reg_outside [at_mean_arrival reg_clk]

@@ -1,0 +1,9 @@
+# Derates and electrical limits
+
+# Derate cells and nets by 5% either way for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set_max_fanout 8 [current_design]

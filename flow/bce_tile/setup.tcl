@@ -1,0 +1,58 @@
+# Tile flow settings
+
+# Synthesis
+set design_top bce_tile
+set synth_blackboxes {}
+set synth_macro_libs {}
+set synth_clock_period_ps 8510
+set synth_options {-booth}
+set synth_parameters {}
+# Map with ABC's speed script here: the delay script gave 13% more cells at four templates,
+# past the tile's ceiling of 30,000, and the tile still meets its period without it
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+
+# Libraries and constraints
+set macro_lefs {}
+set macro_libs {slow {} typ {} fast {}}
+set sdc_func constraints/func/bce_tile.sdc
+set sdc_shift constraints/shift/bce_tile.sdc
+
+# Floorplan: a square core from the cell area after scan swap
+set core_utilization 0.58
+set core_aspect 1.0
+set core_margin_um {4.8 3.78}
+
+# Pins on the east edge, two Metal3 tracks apart, over about 70% of the edge
+set pin_layer Metal3
+set pin_tracks 2
+set pin_span 0.70
+
+# Grid: Metal1 rails, vertical Metal4 straps, horizontal Metal5 straps as supply pins
+set supply_pin_layer Metal5
+set strap_m4_pitch_um 100.0
+set strap_m4_width_um 2.2
+set strap_m5_pitch_um 50.0
+set strap_m5_width_um 2.2
+
+# Routing on Metal1 to Metal4; signals from Metal2 up
+set signal_layers {Metal2 Metal4}
+set clock_layers {Metal2 Metal4}
+set top_routing_layer Metal4
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# Placement
+set place_density 0.68
+set place_timing_driven 1
+
+# Scan: four core_clk chains on scan_in[3:0] and scan_out[3:0], starting at the pin edge
+set scan_enable_port scan_en
+set scan_chains {core_clk {0 1 2 3}}
+set scan_edge east
+set scan_max_length 1000
+
+# Timing repair margins after the tree
+set setup_margin_ns 0.3
+set hold_margin_ns 0.05
+
+# Layout files
+set macro_gds {}

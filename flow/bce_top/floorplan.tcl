@@ -1,0 +1,163 @@
+# Top floorplan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+# Find a macro by the instance path of its wrapper
+proc find_macro {path} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && ($name eq $path || [string equal -length [string length "$path."] "$path." $name])} {
+      return $inst
+    }
+  }
+  error "floorplan: no macro under $path"
+}
+
+# Measure the top's cells, the SRAMs and the tile outlines
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set sram_master [$db findMaster $sram]
+set tile_master [$db findMaster bce_tile]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+lassign $macro_halo_um halo_x halo_y
+
+# Size the core at 1.25:1 from the starting utilization
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.1f $core_width] x [format %.1f $core_height] um"
+
+# The three SRAMs of a row and the two tiles of a column must fit
+if {$core_width < 3 * $sram_width + 4 * $halo_x} {
+  error "floorplan: a core $core_width um wide can't hold three SRAMs in a row"
+}
+if {$core_height < 2 * ($sram_height + 2 * $halo_y) + 2 * $tile_height + $tile_channel_um} {
+  error "floorplan: a core $core_height um high can't hold the SRAM rows and a tile column"
+}
+
+lassign $core_margin_um margin_x margin_y
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Lay tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [dbu [expr {round($x / 0.48) * 0.48}]] [dbu [expr {round($y / 0.42) * 0.42}]]
+  $inst setPlacementStatus FIRM
+}
+
+# Place the SRAM rows with their pins toward the core: the north row as drawn (pins down),
+# the south row mirrored (pins up)
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set sram_gap [expr {($core_width - 3 * $sram_width) / 4}]
+set column 0
+foreach north $sram_north south $sram_south {
+  set x [expr {$core_left + $sram_gap + $column * ($sram_width + $sram_gap)}]
+  place_fixed [find_macro $north] $x [expr {$core_top - $sram_height}] R0
+  place_fixed [find_macro $south] $x $core_bottom MX
+  incr column
+}
+
+# Place the tiles two by two around the center column, pins facing it. The west and east
+# strips take a quarter of the width left beside the tiles, the center column the half.
+set center_x [expr {($core_left + $core_right) / 2}]
+set center_y [expr {($core_bottom + $core_top) / 2}]
+set center_width [expr {($core_width - 2 * $tile_width) / 2}]
+set tile_x(west) [expr {$center_x - $center_width / 2 - $tile_width}]
+set tile_x(east) [expr {$center_x + $center_width / 2}]
+set tile_y(north) [expr {$center_y + $tile_channel_um / 2}]
+set tile_y(south) [expr {$center_y - $tile_channel_um / 2 - $tile_height}]
+dict for {path site} $tile_sites {
+  lassign $site side row orientation
+  place_fixed [find_macro $path] $tile_x($side) $tile_y($row) $orientation
+}
+puts "floorplan: center column [format %.1f $center_width] um, strips [format %.1f [expr {$center_width / 2}]] um, tile channel $tile_channel_um um"
+
+# Keep cells out of a halo around every macro
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Pins: stream and core clock on the west edge, hit stream and register port on the east
+# edge, between the SRAM rows; test pins south, in the gap between the first two SRAMs
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set rows_low [expr {$core_bottom + $sram_height + 2 * $halo_y}]
+set rows_high [expr {$core_top - $sram_height - 2 * $halo_y}]
+set west_pins [port_names {core_clk core_rst_n s_axis_*}]
+set east_pins [port_names {hit_* reg_*}]
+set south_pins [port_names {scan_en test_mode scan_in[*] scan_out[*]}]
+set gap_left [expr {$core_left + $sram_gap + $sram_width + 5}]
+set gap_right [expr {$gap_left + $sram_gap - 10}]
+set_io_pin_constraint -pin_names $west_pins -region left:$rows_low-$rows_high
+set_io_pin_constraint -pin_names $east_pins -region right:$rows_low-$rows_high
+set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_left-$gap_right
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_tracks -min_distance_in_tracks
+
+# Connect the supplies of cells, SRAMs and tiles
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: Metal1 rails and TopMetal1 straps across them, which are the supply pins.
+# Metal5 straps here would sit over the rails and block their via stacks to TopMetal1.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width_um -pitch $strap_tm1_pitch_um \
+  -offset [expr {$strap_tm1_pitch_um / 4}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid: Metal5 straps across each macro's upright Metal4 supply pins
+define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width $strap_m5_width_um -pitch $strap_m5_pitch_um -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Tile grid: the core's TopMetal1 straps land on each tile's Metal5 supply pins
+define_pdn_grid -name tile -macro -cells bce_tile -voltage_domains CORE
+add_pdn_connect -grid tile -layers {Metal5 TopMetal1}
+pdngen

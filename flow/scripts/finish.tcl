@@ -1,0 +1,44 @@
+# Finishing stage
+source flow/scripts/common.tcl
+read_stage route
+
+# Fill the rows with filler only; decap cells break Metal1 spacing here
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Write the database before extraction, which drops the router's patches
+write_stage finish
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+file copy -force $build_dir/finish.odb $build_dir/final.odb
+
+# Extract and report at the slow corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_constraints
+report_stage finish
+
+# Write a run-time copy of the kit's layer technology that names every LEF by its full path,
+# since KLayout otherwise looks for them beside the DEF and drops the vias without an error
+set file [open $platform/sg13g2.lyt]
+set technology [read $file]
+close $file
+set lefs ""
+foreach lef [concat $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $macro_lefs] {
+  append lefs "<lef-files>[file normalize $lef]</lef-files>"
+}
+set technology [string map [list <lef-files></lef-files> $lefs <map-file>sg13g2.map</map-file> "<map-file>$platform/sg13g2.map</map-file>"] $technology]
+set file [open $build_dir/klayout.lyt w]
+puts -nonewline $file $technology
+close $file
+
+# Stream out the layout
+set gds_files [concat $platform/gds/sg13g2_stdcell.gds $macro_gds]
+exec klayout -zz -rd design_name=$design_top -rd in_def=$build_dir/final.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build_dir/final.gds \
+  -rd tech_file=$build_dir/klayout.lyt -rd layer_map=$platform/sg13g2.map \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

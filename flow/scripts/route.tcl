@@ -1,0 +1,29 @@
+# Routing stage
+source flow/scripts/common.tcl
+read_stage cts
+set ::clock_tree_built 1
+read_constraints
+
+# Leave room on the crowded lower layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt
+
+# Repair setup and hold on the global routes, which read slower than placement's estimate
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -end_incremental
+
+# Repair antennas with the kit's diode, then route in detail
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+write_stage route
+report_stage route

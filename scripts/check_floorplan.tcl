@@ -1,0 +1,372 @@
+# Floorplan and scan check
+
+# Check every level in a session of its own, since a session holds one database
+if {![info exists ::env(LEVEL)]} {
+  set levels [expr {[info exists ::env(LEVELS)] ? $::env(LEVELS) : "bce_tile bce_top"}]
+  set failed 0
+  foreach level $levels {
+    puts "check_floorplan: $level"
+    if {[catch {exec env LEVEL=$level openroad -exit -no_init -threads 1 [info script] >@ stdout 2>@ stderr}]} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "check_floorplan: FAIL"
+    exit 1
+  }
+  puts "check_floorplan: PASS"
+  exit 0
+}
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+source flow/$level/setup.tcl
+source flow/scripts/scan.tcl
+
+set misses 0
+proc miss {message} {
+  global level misses
+  puts "  MISS $level: $message"
+  incr misses
+}
+proc pass {message} {
+  global level
+  puts "  ok   $level: $message"
+}
+
+# Read the placed database, or the one named in CHECK_DB
+set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$level/place.odb"}]
+set floorplanned build/$level/floorplan.odb
+foreach path [list $placed $floorplanned] {
+  if {![file exists $path]} {
+    puts "  MISS $level: $path is missing"
+    exit 1
+  }
+}
+read_db $placed
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Utilization: the floorplan within 2 points of the starting target, the placement at most
+# 12 points above it
+proc utilization {block} {
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(fill|decap|antennanp)} [$master getName]]} continue
+    set cells [expr {$cells + [$master getWidth] * double([$master getHeight])}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$cells / ([$core dx] * double([$core dy]))}]
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $floorplanned
+set start [utilization [[$start_db getChip] getBlock]]
+set now [utilization $block]
+if {abs($start - $core_utilization) > 0.02} {
+  miss "starting utilization [format %.3f $start] is not within 0.02 of $core_utilization"
+} else {
+  pass "starting utilization [format %.3f $start] (target $core_utilization)"
+}
+if {$now > $core_utilization + 0.12} {
+  miss "placed utilization [format %.3f $now] is over [expr {$core_utilization + 0.12}]"
+} else {
+  pass "placed utilization [format %.3f $now]"
+}
+
+# Aspect ratio of the core
+set aspect [expr {[$core dy] / double([$core dx])}]
+if {abs($aspect - $core_aspect) > 0.02} {
+  miss "core aspect (height / width) [format %.3f $aspect] is not $core_aspect"
+} else {
+  pass "core aspect [format %.3f $aspect]"
+}
+
+# Pin sides and layers
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+proc pin_layer {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getName]
+    }
+  }
+  return none
+}
+proc expected_side {name} {
+  global level
+  if {$level eq "bce_tile"} {
+    return east
+  }
+  if {[regexp {^(core_clk|core_rst_n|s_axis_)} $name]} { return west }
+  if {[regexp {^(hit_|reg_)} $name]} { return east }
+  if {[regexp {^(scan_|test_mode)} $name]} { return south }
+  return unknown
+}
+set wrong_side 0
+set wrong_layer 0
+set signal_pins {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side [pin_side $bterm]
+  if {$side ne [expected_side $name]} {
+    if {$wrong_side < 5} {
+      miss "pin $name on the $side edge, not [expected_side $name]"
+    }
+    incr wrong_side
+  }
+  set layer [pin_layer $bterm]
+  if {$level eq "bce_tile" && $layer ne $pin_layer} {
+    if {$wrong_layer < 5} {
+      miss "pin $name on $layer, not $pin_layer"
+    }
+    incr wrong_layer
+  }
+  lappend signal_pins $bterm
+}
+if {$wrong_side == 0} {
+  pass "[llength $signal_pins] signal pins on their edges"
+} elseif {$wrong_side > 5} {
+  miss "$wrong_side pins in all on a wrong edge"
+}
+
+# Tile pins: two tracks apart at least, over about 70% of the east edge
+if {$level eq "bce_tile"} {
+  set ys {}
+  foreach bterm $signal_pins {
+    set box [$bterm getBBox]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set ys [lsort -integer $ys]
+  set closest [expr {[$die dy]}]
+  foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+    set closest [expr {min($closest, $high - $low)}]
+  }
+  set span [expr {([lindex $ys end] - [lindex $ys 0]) / double([$die dy])}]
+  if {[um $closest] < $pin_tracks * 0.42 - 0.001} {
+    miss "tile pins [format %.2f [um $closest]] um apart, under $pin_tracks tracks"
+  } else {
+    pass "tile pins at least [format %.2f [um $closest]] um apart"
+  }
+  if {abs($span - $pin_span) > 0.10} {
+    miss "tile pins span [format %.0f [expr {100 * $span}]]% of the east edge, not about [expr {int(100 * $pin_span)}]%"
+  } else {
+    pass "tile pins span [format %.0f [expr {100 * $span}]]% of the east edge"
+  }
+}
+
+# Supply pins on the supply pin layer, and nothing on a layer above the level's own
+set supply_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach bterm [$net getBTerms] {
+    set layer [pin_layer $bterm]
+    if {$layer ni $supply_layers} {
+      lappend supply_layers $layer
+    }
+  }
+}
+if {$supply_layers ne [list $supply_pin_layer]} {
+  miss "supply pins on {$supply_layers}, not $supply_pin_layer"
+} else {
+  pass "supply pins on $supply_pin_layer"
+}
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set highest_allowed [lsearch $layer_order $supply_pin_layer]
+set over {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL"} {
+        continue
+      }
+      set name [$layer getName]
+      if {[lsearch $layer_order $name] > $highest_allowed && $name ni $over} {
+        lappend over $name
+      }
+    }
+  }
+}
+if {[llength $over]} {
+  miss "supply wiring on {$over}, above $supply_pin_layer"
+} else {
+  pass "no supply wiring above $supply_pin_layer"
+}
+
+# Routing layers: the flow's top signal layer is the limit's
+set limits [open signoff/$level.limits.toml]
+set limit_text [read $limits]
+close $limits
+regexp {top_layer\s*=\s*"([^"]+)"} $limit_text -> limit_top
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $limit_text -> limit_supply
+if {[lindex $signal_layers end] ne $limit_top || $top_routing_layer ne $limit_top || [lindex $clock_layers end] ne $limit_top} {
+  miss "routing up to [lindex $signal_layers end] (detail $top_routing_layer), the limit is $limit_top"
+} else {
+  pass "signal and clock routing up to $limit_top"
+}
+if {$supply_pin_layer ne $limit_supply} {
+  miss "supply pins on $supply_pin_layer, the limit is $limit_supply"
+}
+
+# Macros: orientation, rows, halos and the tile channel
+if {$level eq "bce_top"} {
+  lassign $macro_halo_um halo_x halo_y
+  proc find_macro {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[[$inst getMaster] isBlock] && ($name eq $path || [string equal -length [string length "$path."] "$path." $name])} {
+        return $inst
+      }
+    }
+    return ""
+  }
+  set macros {}
+  foreach path $sram_north {
+    lappend macros $path R0 north
+  }
+  foreach path $sram_south {
+    lappend macros $path MX south
+  }
+  dict for {path site} $tile_sites {
+    lassign $site side row orientation
+    lappend macros $path $orientation $row
+  }
+  set boxes {}
+  foreach {path orientation row} $macros {
+    set inst [find_macro $path]
+    if {$inst eq ""} {
+      miss "no macro $path"
+      continue
+    }
+    if {[$inst getOrient] ne $orientation} {
+      miss "$path is [$inst getOrient], not $orientation"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      miss "$path is not fixed"
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set upper [expr {$middle > ([$core yMin] + [$core yMax]) / 2}]
+    if {$upper != ($row eq "north")} {
+      miss "$path is not in the $row half"
+    }
+    dict set boxes $path $box
+  }
+  pass "macro orientations checked: SRAMs north R0, south MX, tiles [dict values $tile_sites]"
+
+  # SRAM pins face the core: the pin edge is the bottom for R0 and the top for MX
+  foreach {path orientation row} $macros {
+    if {![string match *ram* $path] || ![dict exists $boxes $path]} continue
+    set box [dict get $boxes $path]
+    set near_core [expr {$row eq "north" ? [$box yMin] : [$box yMax]}]
+    set pins_edge ""
+    set inst [find_macro $path]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+        set pin [$iterm getBBox]
+        set pins_edge [expr {abs([$pin yMin] - $near_core) < 2 * $microns || abs([$pin yMax] - $near_core) < 2 * $microns}]
+      }
+    }
+    if {$pins_edge ne "1"} {
+      miss "$path has its pins away from the core"
+    }
+  }
+
+  # Tile channels of at most 50 um
+  foreach {north south} {u_tile0 u_tile1 u_tile2 u_tile3} {
+    if {![dict exists $boxes $north] || ![dict exists $boxes $south]} continue
+    set channel [um [expr {[[dict get $boxes $north] yMin] - [[dict get $boxes $south] yMax]}]]
+    if {$channel > 50.0 || $channel < 0} {
+      miss "channel between $north and $south is [format %.1f $channel] um"
+    } else {
+      pass "channel between $north and $south is [format %.1f $channel] um"
+    }
+  }
+
+  # No cell and no row inside a macro's halo
+  set inside 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    dict for {path box} $boxes {
+      if {[$cell xMax] > [$box xMin] - $halo_x * $microns + 1 && [$cell xMin] < [$box xMax] + $halo_x * $microns - 1 &&
+          [$cell yMax] > [$box yMin] - $halo_y * $microns + 1 && [$cell yMin] < [$box yMax] + $halo_y * $microns - 1} {
+        incr inside
+      }
+    }
+  }
+  if {$inside} {
+    miss "$inside cells inside a macro halo of $halo_x x $halo_y um"
+  } else {
+    pass "no cell inside a macro halo of $halo_x x $halo_y um"
+  }
+}
+
+# Scan: every flop a scan flop, every chain whole, in one domain, balanced, short enough,
+# and never ending on a synchronizer's first stage
+set plain 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $scan_twins $master]} {
+    incr plain
+  }
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+if {$plain} {
+  miss "$plain flops without scan"
+} else {
+  pass "$scan_flops flops, all scan flops"
+}
+set chained 0
+dict for {domain indexes} $scan_chains {
+  set lengths {}
+  dict for {index trace} [scan_trace $indexes] {
+    lassign $trace clocks length last reaches
+    lappend lengths $length
+    incr chained $length
+    if {!$reaches} {
+      miss "chain $index does not reach scan_out\[$index\]"
+    }
+    if {$clocks ne [list $domain]} {
+      miss "chain $index runs on {$clocks}, not $domain"
+    }
+    if {$length > $scan_max_length} {
+      miss "chain $index has $length flops, over $scan_max_length"
+    }
+    if {$length > 0 && [regexp {(^|[./])stage1($|[$_\[])} $last]} {
+      miss "chain $index ends on the synchronizer stage $last"
+    }
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > 1} {
+    miss "$domain chains from $shortest to $longest flops, not balanced"
+  }
+  pass "$domain: [llength $indexes] chains of $shortest to $longest flops"
+}
+if {$chained != $scan_flops} {
+  miss "chains hold $chained flops of $scan_flops"
+}
+
+if {$misses} {
+  puts "  $level: $misses misses"
+  exit 1
+}
+puts "  $level: floorplan and scan as planned"
