@@ -794,6 +794,38 @@ def strict_hit(amplitudes, factor=1023):
     return metric > threshold(energy, factor, 1)
 
 
+def stuck_low_square(sum_re, metric):
+    """Return the metric with bit 5 of the real sum's low part forced to 1 in the low square."""
+    low = sum_re & 63
+    return metric - low * low + (low | 32) ** 2
+
+
+def near_threshold(factor):
+    """Find noise-free profiles whose metric lies just below or just above the threshold.
+
+    The profiles weaken the first, middle and last symbols. Each result is
+    (margin, rotation, low part of the real sum, profile), where margin is
+    threshold - metric for a miss and metric - threshold for a hit.
+    """
+    misses = []
+    hits = []
+    for first in range(20, 32):
+        for middle in range(20, 32):
+            for last in range(20, 32):
+                profile = [31] * 33
+                profile[0], profile[16], profile[32] = first, middle, last
+                metric, energy = matched_figures(profile)
+                total = round(metric ** 0.5)
+                limit = threshold(energy, factor, 1)
+                for rotation in range(4):
+                    sum_re = (total, 0, -total, 0)[rotation]
+                    if metric <= limit < stuck_low_square(sum_re, metric):
+                        misses.append((limit - metric, rotation, sum_re & 63, profile))
+                    elif limit < metric:
+                        hits.append((metric - limit, rotation, sum_re & 63, profile))
+    return sorted(misses), sorted(hits)
+
+
 def templates():
     case = Case("templates", 808)
     rng = case.rng
@@ -836,6 +868,22 @@ def templates():
         misses.append((sum(code << (2 * i) for i, code in enumerate(turned)), g % 4, flat[0], None))
     _, energy = matched_figures(flat[0])
     assert threshold(energy, factor, 1) & 1 << 19
+
+    # Add bursts near the threshold on template 0 of every tile: misses whose real sum has a low
+    # part below 32 (bit 5 clear), so that a larger low square would cross the threshold, and hits
+    # just above it
+    below, above = near_threshold(factor)
+    chosen_misses = [min(m for m in below if m[1] == 2 and m[2] >= low) for low in (6, 12, 18)]
+    chosen_misses += [min(m for m in below if m[1] == rotation) for rotation in (1, 3)]
+    chosen_hits = [min(h for h in above if h[1] == rotation) for rotation in range(4)]
+    for tile in range(TILES):
+        g = tile * TEMPLATES_PER_TILE
+        for margin, rotation, low, profile in chosen_misses:
+            assert low < 32 and margin < 1024 + 64 * low
+            misses.append((words[g], rotation, profile, None))
+        for margin, rotation, low, profile in chosen_hits[tile % 2::2]:
+            bursts.append((words[g], rotation, profile, g))
+    print(f"  near the threshold: misses {[m[:3] for m in chosen_misses]}, hits {[h[:3] for h in chosen_hits]}")
     phases.append((words, misses))
 
     # Place three bursts a segment, each released inside its own segment
@@ -854,6 +902,20 @@ def templates():
         used = dict.fromkeys(carriers, 3 * last)
         plan.append(placed)
         ends.append(last)
+
+    # Add bursts at the last positions of two segments of every carrier; each is released in the
+    # carrier's next segment, after segments of other carriers with no burst at their start
+    base = ends[-1]
+    end_offsets = ((255, 252, 250, 254), (251, 255, 253, 255))
+    placed = []
+    for k, row in enumerate(end_offsets):
+        for n, carrier in enumerate(carriers):
+            g = (5 * n + 9 * k + 2) % TEMPLATES
+            burst = (words[g], (n + k) % 4, flat[(n + k) % 2], g)
+            placed.append((carrier, position_of_segment(base + k, row[n]), burst))
+    phases.append((words, [burst for _, _, burst in placed]))
+    plan.append(placed)
+    ends.append(base + len(end_offsets) + 1)
     streams = {c: Stream(rng, 5 * beats_for_segments(ends[-1] + 1)) for c in carriers}
     for placed in plan:
         for carrier, peak, (word, rotation, profile, _) in placed:
