@@ -129,23 +129,34 @@ module bce_center
     end
   end
 
-  // Pick the best template of each tile
+  // Pick the best template of each tile. Every pair is compared at once, and a template wins
+  // when it beats each lower number strictly and each higher number or ties it, so the lower
+  // number wins a tie as in a scan from template 0.
   logic [TILES-1:0]       tile_found_next;
   logic [INDEX_BITS-1:0]  tile_index_next [TILES];
   logic [METRIC_BITS-1:0] tile_metric_next [TILES];
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      tile_found_next[t] = 1'b0;
+      logic [T-1:0] candidate;
+      logic [T-1:0] winner;
+      candidate = input_hit[t] & {T{input_valid[t]}};
+      for (int j = 0; j < T; j++) begin
+        winner[j] = candidate[j];
+        for (int k = 0; k < T; k++) begin
+          if (k < j) begin
+            winner[j] = winner[j] & (~candidate[k] | (input_metric[t][j] > input_metric[t][k]));
+          end else if (k > j) begin
+            winner[j] = winner[j] & (~candidate[k] | (input_metric[t][j] >= input_metric[t][k]));
+          end
+        end
+      end
+      tile_found_next[t] = |candidate;
       tile_index_next[t] = '0;
       tile_metric_next[t] = '0;
       for (int j = 0; j < T; j++) begin
-        // Replace only on a strictly larger metric, so the lower number wins a tie
-        if (input_valid[t] && input_hit[t][j] && (!tile_found_next[t] || input_metric[t][j] > tile_metric_next[t])) begin
-          tile_found_next[t] = 1'b1;
-          tile_index_next[t] = INDEX_BITS'(j);
-          tile_metric_next[t] = input_metric[t][j];
-        end
+        tile_index_next[t] = tile_index_next[t] | ({INDEX_BITS{winner[j]}} & INDEX_BITS'(j));
+        tile_metric_next[t] = tile_metric_next[t] | ({METRIC_BITS{winner[j]}} & input_metric[t][j]);
       end
     end
   end
@@ -168,22 +179,31 @@ module bce_center
     end
   end
 
-  // Pick the best tile
+  // Pick the best tile in two rounds, the pairs 0-1 and 2-3 first; the lower tile of a pair
+  // keeps a tie, and the pair of lower tiles keeps a tie in the final
+  logic                   pair_found [2];
+  logic [4:0]             pair_template [2];
+  logic [METRIC_BITS-1:0] pair_metric [2];
   logic                   merged_valid_next;
   logic [4:0]             merged_template_next;
   logic [METRIC_BITS-1:0] merged_metric_next;
 
   always_comb begin
-    merged_valid_next = 1'b0;
-    merged_template_next = '0;
-    merged_metric_next = '0;
-    for (int t = 0; t < TILES; t++) begin
-      if (tile_found[t] && (!merged_valid_next || tile_metric[t] > merged_metric_next)) begin
-        merged_valid_next = 1'b1;
-        merged_template_next = 5'(T*t) + 5'(tile_index[t]);
-        merged_metric_next = tile_metric[t];
-      end
+    for (int p = 0; p < 2; p++) begin
+      logic upper;
+      upper = tile_found[2*p+1] && (!tile_found[2*p] || tile_metric[2*p+1] > tile_metric[2*p]);
+      pair_found[p] = tile_found[2*p] | tile_found[2*p+1];
+      pair_template[p] = upper ? 5'(T*(2*p+1)) + 5'(tile_index[2*p+1]) : 5'(T*2*p) + 5'(tile_index[2*p]);
+      pair_metric[p] = upper ? tile_metric[2*p+1] : tile_metric[2*p];
     end
+    if (pair_found[1] && (!pair_found[0] || pair_metric[1] > pair_metric[0])) begin
+      merged_template_next = pair_template[1];
+      merged_metric_next = pair_metric[1];
+    end else begin
+      merged_template_next = pair_template[0];
+      merged_metric_next = pair_metric[0];
+    end
+    merged_valid_next = pair_found[0] | pair_found[1];
   end
 
   always_ff @(posedge reduce_clk or negedge core_rst_n) begin

@@ -48,7 +48,19 @@ module bce_hold
     logic                   started;
   } carrier_fields_t;
 
-  // Input register, cycle 10
+  // Entry register, cycle 10
+  logic                   entry_valid;
+  logic                   entry_first;
+  logic                   entry_last;
+  logic [3:0]             entry_carrier;
+  logic [CARRIERS-1:0]    entry_select;
+  logic                   entry_hit;
+  logic [4:0]             entry_template;
+  logic [METRIC_BITS-1:0] entry_metric;
+  logic [ENERGY_BITS-1:0] entry_energy;
+  logic                   arrival_clk;
+
+  // Input register, cycle 11
   logic                   input_valid;
   logic                   input_last;
   logic [3:0]             input_carrier;
@@ -59,17 +71,55 @@ module bce_hold
   logic [15:0]            input_slot_limit;
   logic                   input_clk;
 
+  // Decode the registered carrier for the table, slot length and frame offset selects
+  assign entry_select = CARRIERS'(1) << entry_carrier;
+
   // Find the last phase of a slot for the arriving position, with a slot length of 0 taken as 1
   logic [15:0] slot_length;
   logic [15:0] slot_limit;
 
-  assign slot_length = cfg_slot_len[16*pos_carrier +: 16];
+  always_comb begin
+    slot_length = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      slot_length = slot_length | ({16{entry_select[c]}} & cfg_slot_len[16*c +: 16]);
+    end
+  end
+
   assign slot_limit = slot_length == 16'd0 ? 16'd0 : slot_length - 16'd1;
 
-  // Take the position stream straight from the center, clocked only on a position
-  bce_clock_gate u_input_gate (
+  // Take the position stream straight from the center, clocked only on a position, so that
+  // the table load a cycle later starts from flops next to the table
+  bce_clock_gate u_arrival_gate (
     .clk       (core_clk),
     .enable    (pos_valid),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_first <= 1'b0;
+      entry_last <= 1'b0;
+      entry_carrier <= '0;
+      entry_hit <= 1'b0;
+      entry_template <= '0;
+      entry_metric <= '0;
+      entry_energy <= '0;
+    end else begin
+      entry_first <= pos_first;
+      entry_last <= pos_last;
+      entry_carrier <= pos_carrier;
+      entry_hit <= hit_valid;
+      entry_template <= hit_template;
+      entry_metric <= hit_metric;
+      entry_energy <= hit_energy;
+    end
+  end
+
+  // Pass the position on to the loop a cycle later
+  bce_clock_gate u_input_gate (
+    .clk       (core_clk),
+    .enable    (entry_valid),
     .scan_en   (scan_en),
     .gated_clk (input_clk)
   );
@@ -84,21 +134,23 @@ module bce_hold
       input_energy <= '0;
       input_slot_limit <= '0;
     end else begin
-      input_last <= pos_last;
-      input_carrier <= pos_carrier;
-      input_hit <= hit_valid;
-      input_template <= hit_template;
-      input_metric <= hit_metric;
-      input_energy <= hit_energy;
+      input_last <= entry_last;
+      input_carrier <= entry_carrier;
+      input_hit <= entry_hit;
+      input_template <= entry_template;
+      input_metric <= entry_metric;
+      input_energy <= entry_energy;
       input_slot_limit <= slot_limit;
     end
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      entry_valid <= 1'b0;
       input_valid <= 1'b0;
     end else begin
-      input_valid <= pos_valid;
+      entry_valid <= pos_valid;
+      input_valid <= entry_valid;
     end
   end
 
@@ -113,12 +165,18 @@ module bce_hold
   logic [CARRIERS-1:0] table_valid;
   carrier_fields_t     table_fields [CARRIERS];
 
-  // Flush walker
-  logic [3:0] walker_carrier;
+  // Flush walker, with its carrier also kept one-hot for the single-bit selects
+  logic                walker_active;
+  logic [3:0]          walker_carrier;
+  logic [CARRIERS-1:0] walker_select;
+  logic                flush_pending;
 
-  // Queue
+  // Queue, counted with the releases still in the release register
   logic [2:0] queue_count;
+  logic [2:0] queue_used;
   logic       queue_room;
+  logic       release_position_valid;
+  logic       release_flush_valid;
 
   // Decide the walker step
   logic walker_on_working;
@@ -128,11 +186,12 @@ module bce_hold
   logic flush_main;
   logic flush_table;
 
-  assign queue_room = queue_count <= 3'd2;
+  assign queue_used = queue_count + 3'(release_position_valid) + 3'(release_flush_valid);
+  assign queue_room = queue_used <= 3'd2;
   assign walker_on_working = working_owner && walker_carrier == working_carrier;
-  assign walker_held = walker_on_working ? working_valid : table_valid[walker_carrier];
-  assign walker_release = flush_busy & walker_held & queue_room;
-  assign walker_advance = flush_busy & (~walker_held | queue_room);
+  assign walker_held = walker_on_working ? working_valid : (walker_select & table_valid) != '0;
+  assign walker_release = walker_active & walker_held & queue_room;
+  assign walker_advance = walker_active & (~walker_held | queue_room);
   assign flush_main = walker_release & walker_on_working;
   assign flush_table = walker_release & ~walker_on_working;
 
@@ -194,9 +253,10 @@ module bce_hold
     end
   end
 
-  // Load the working register as the first position enters the input register.
-  // A segment of the carrier whose state the working register still holds, in the loop or
-  // waiting for its store, goes on from the working register instead of the stale entry.
+  // Load the working register as the first position moves from the entry register into the
+  // input register. A segment of the carrier whose state the working register still holds,
+  // in the loop or waiting for its store, goes on from the working register instead of the
+  // stale entry.
   logic            load_start;
   logic            load_bypass;
   logic            load;
@@ -204,17 +264,19 @@ module bce_hold
   carrier_fields_t load_fields;
   logic [21:0]     frame_offset;
 
-  assign load_start = pos_valid & pos_first;
-  assign load_bypass = working_owner && working_carrier == pos_carrier;
+  assign load_start = entry_valid & entry_first;
+  assign load_bypass = working_owner && working_carrier == entry_carrier;
   assign load = load_start & ~load_bypass;
-  assign load_valid = table_valid[pos_carrier] & ~(flush_table && walker_carrier == pos_carrier);
-  assign frame_offset = cfg_frame_offset[22*pos_carrier +: 22];
+  assign load_valid = (entry_select & table_valid & ~({CARRIERS{flush_table}} & walker_select)) != '0;
+
 
   // Read the entry of the arriving carrier
   always_comb begin
     load_fields = '0;
+    frame_offset = '0;
     for (int c = 0; c < CARRIERS; c++) begin
-      load_fields = load_fields | ({$bits(carrier_fields_t){pos_carrier == 4'(c)}} & table_fields[c]);
+      load_fields = load_fields | ({$bits(carrier_fields_t){entry_select[c]}} & table_fields[c]);
+      frame_offset = frame_offset | ({22{entry_select[c]}} & cfg_frame_offset[22*c +: 22]);
     end
 
     // Start the slot counters from the frame offset before the first position after reset
@@ -264,7 +326,7 @@ module bce_hold
       end
       if (load_start) begin
         working_owner <= 1'b1;
-        working_carrier <= pos_carrier;
+        working_carrier <= entry_carrier;
       end else if (store && !input_valid) begin
         working_owner <= 1'b0;
       end
@@ -306,7 +368,7 @@ module bce_hold
       for (int c = 0; c < CARRIERS; c++) begin
         if (store && working_carrier == 4'(c)) begin
           table_valid[c] <= working_valid & ~flush_main;
-        end else if (flush_table && walker_carrier == 4'(c)) begin
+        end else if (flush_table && walker_select[c]) begin
           table_valid[c] <= 1'b0;
         end
       end
@@ -316,25 +378,73 @@ module bce_hold
   // Walk the carriers on a flush
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      flush_busy <= 1'b0;
+      walker_active <= 1'b0;
       walker_carrier <= '0;
+      walker_select <= CARRIERS'(1);
+      flush_pending <= 1'b0;
     end else begin
-      if (!flush_busy) begin
-        flush_busy <= flush_start;
+      if (!walker_active) begin
+        walker_active <= flush_start;
         walker_carrier <= '0;
+        walker_select <= CARRIERS'(1);
       end else if (walker_advance) begin
-        flush_busy <= walker_carrier != 4'(CARRIERS-1);
+        walker_active <= walker_carrier != 4'(CARRIERS-1);
         walker_carrier <= walker_carrier + 4'd1;
+        walker_select <= {walker_select[CARRIERS-2:0], walker_select[CARRIERS-1]};
       end
+      flush_pending <= walker_release;
     end
   end
+
+  // Keep the flush busy until its last release has left the release register
+  assign flush_busy = walker_active | flush_pending;
 
   // Build the release records
   logic [RECORD_BITS-1:0] main_record;
   logic [RECORD_BITS-1:0] table_record;
+  carrier_fields_t        walker_fields;
+
+  always_comb begin
+    walker_fields = '0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      walker_fields = walker_fields | ({$bits(carrier_fields_t){walker_carrier == 4'(c)}} & table_fields[c]);
+    end
+  end
 
   assign main_record = {working_carrier, working.held_slot, working.held_template, working.held_energy, working.held_frame};
-  assign table_record = {walker_carrier, table_fields[walker_carrier].held_slot, table_fields[walker_carrier].held_template, table_fields[walker_carrier].held_energy, table_fields[walker_carrier].held_frame};
+  assign table_record = {walker_carrier, walker_fields.held_slot, walker_fields.held_template, walker_fields.held_energy, walker_fields.held_frame};
+
+  // Register the releases, and queue them from there a cycle later
+  logic [RECORD_BITS-1:0] release_position_record;
+  logic [RECORD_BITS-1:0] release_flush_record;
+  logic                   release_clk;
+
+  bce_clock_gate u_release_gate (
+    .clk       (core_clk),
+    .enable    (main_release | flush_table),
+    .scan_en   (scan_en),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_position_record <= '0;
+      release_flush_record <= '0;
+    end else begin
+      release_position_record <= main_record;
+      release_flush_record <= table_record;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      release_position_valid <= 1'b0;
+      release_flush_valid <= 1'b0;
+    end else begin
+      release_position_valid <= main_release;
+      release_flush_valid <= flush_table;
+    end
+  end
 
   // Queue the releases
   logic [RECORD_BITS-1:0] head_record;
@@ -345,10 +455,10 @@ module bce_hold
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (scan_en),
-    .push_position (main_release),
-    .position_data (main_record),
-    .push_flush    (flush_table),
-    .flush_data    (table_record),
+    .push_position (release_position_valid),
+    .position_data (release_position_record),
+    .push_flush    (release_flush_valid),
+    .flush_data    (release_flush_record),
     .head_valid    (rel_valid),
     .head_data     (head_record),
     .pop           (rel_ready),
@@ -360,18 +470,18 @@ module bce_hold
   assign rel_energy = head_record[FRAME_BITS +: ENERGY_BITS];
   assign rel_frame = head_record[FRAME_BITS-1:0];
 
-  // Count a position in the input register as busy, since its release is still to come
-  assign hold_busy = rel_valid | input_valid;
+  // Count a position in the entry or input register as busy, since its release is still to come
+  assign hold_busy = rel_valid | entry_valid | input_valid | release_position_valid | release_flush_valid;
 
   /* verilator lint_off SYNCASYNCNET */
 
   // Check that a position release never meets a full queue
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !position_release || queue_count != 3'd4)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) !position_release || queue_used < 3'd4)
     else $error("position release met a full queue");
 
   // Check that a load never drops another carrier's state before its store
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !load || !working_owner || (store && !input_valid))
-    else $error("segment start of carrier %0d met the unstored state of carrier %0d", pos_carrier, working_carrier);
+    else $error("segment start of carrier %0d met the unstored state of carrier %0d", entry_carrier, working_carrier);
 
   // Check that the input register works on the working register's carrier
   assert property (@(posedge core_clk) disable iff (!core_rst_n) !input_valid || (working_owner && input_carrier == working_carrier))

@@ -70,12 +70,11 @@ module bce_ingress (
     .gated_clk (storage_clk)
   );
 
-  // Store the beat without the spare top nibble
+  // Store the beat without the spare top nibble. The gate alone stands for the push, so the
+  // late s_axis_tvalid reaches no data input.
   always_ff @(posedge storage_clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= s_axis_tdata[59:0];
-      entry_carrier[write_pointer] <= s_axis_tuser;
-    end
+    entry_data[write_pointer] <= s_axis_tdata[59:0];
+    entry_carrier[write_pointer] <= s_axis_tuser;
   end
 
   // Present the head

@@ -29,6 +29,11 @@ module bce_reg_cdc (
   logic        rdata_clk;
   logic        hold_clk;
   logic [31:0] rdata_hold;
+  logic        capture_we;
+  logic [15:0] capture_addr;
+  logic [31:0] capture_wdata;
+  logic        request_copied;
+  logic        copy_clk;
 
   // Start a transfer only once the previous acknowledge has fallen on the core side
   assign transfer_start = reg_req && !request_level && !reg_ack && !ack_sync;
@@ -45,9 +50,9 @@ module bce_reg_cdc (
   // Keep the captured access without reset, so that a reset of either side never changes
   // the address or data under a core-side access that is still being made
   always_ff @(posedge capture_clk) begin
-    core_we <= reg_we;
-    core_addr <= reg_addr;
-    core_wdata <= reg_wdata;
+    capture_we <= reg_we;
+    capture_addr <= reg_addr;
+    capture_wdata <= reg_wdata;
   end
 
   // Request level
@@ -105,8 +110,32 @@ module bce_reg_cdc (
     .sync_out (request_sync)
   );
 
-  // Offer the request until the access is done
-  assign core_req = request_sync && !ack_level;
+  // Copy the access into core_clk as the synchronized request rises; the capture registers
+  // are stable while the request is up, so the core side decodes only its own copies
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_copied <= 1'b0;
+    end else begin
+      request_copied <= request_sync;
+    end
+  end
+
+  bce_clock_gate u_copy_gate (
+    .clk       (core_clk),
+    .enable    (request_sync && !request_copied),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  // Keep the copies without reset for the same reason as the capture registers
+  always_ff @(posedge copy_clk) begin
+    core_we <= capture_we;
+    core_addr <= capture_addr;
+    core_wdata <= capture_wdata;
+  end
+
+  // Offer the request from the cycle after the copy until the access is done
+  assign core_req = request_sync && request_copied && !ack_level;
 
   // Acknowledge level, cleared when the request falls
   always_ff @(posedge core_clk or negedge core_rst_n) begin

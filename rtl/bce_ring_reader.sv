@@ -24,7 +24,7 @@ module bce_ring_reader (
   output logic         count_segment
 );
 
-  // Read schedule, counted in cycles u from the selection (the first product is at u = 7)
+  // Read schedule, counted in cycles u from the selection (the first product is at u = 8)
   localparam int U_SECOND_READ = 3;
   localparam int U_SWITCH = 6;
   localparam int U_LAST = 325;
@@ -52,6 +52,12 @@ module bce_ring_reader (
   logic [119:0] pair;
   logic [11:0] older;
   logic [11:0] newer;
+  logic        sample_valid;
+  logic        sample_first;
+  logic        sample_last;
+  logic [3:0]  sample_carrier;
+  logic [11:0] sample_older;
+  logic [11:0] sample_newer;
   logic signed [5:0] older_re;
   logic signed [5:0] older_im;
   logic signed [5:0] newer_re;
@@ -106,7 +112,7 @@ module bce_ring_reader (
   // Clock the reader state and unpack registers only while a segment runs
   bce_clock_gate u_unpack_gate (
     .clk       (core_clk),
-    .enable    (select_valid || read_valid || active_valid),
+    .enable    (select_valid || read_valid || active_valid || sample_valid),
     .scan_en   (scan_en),
     .gated_clk (unpack_clk)
   );
@@ -186,10 +192,32 @@ module bce_ring_reader (
   assign pair = {beat_high, beat_low};
   assign older = pair[12*active_lane +: 12];
   assign newer = pair[12*(active_lane + 3'd2) +: 12];
-  assign older_re = older[5:0];
-  assign older_im = older[11:6];
-  assign newer_re = newer[5:0];
-  assign newer_im = newer[11:6];
+
+  // Register the two samples, so that the product starts from flops
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      sample_last <= 1'b0;
+    end else begin
+      sample_valid <= active_valid;
+      sample_first <= active_valid && (active_cycle == 9'd0);
+      sample_last <= active_valid && (active_cycle == 9'(LAST_PRODUCT));
+    end
+  end
+
+  always_ff @(posedge unpack_clk) begin
+    if (active_valid) begin
+      sample_carrier <= active_carrier;
+      sample_older <= older;
+      sample_newer <= newer;
+    end
+  end
+
+  assign older_re = sample_older[5:0];
+  assign older_im = sample_older[11:6];
+  assign newer_re = sample_newer[5:0];
+  assign newer_im = sample_newer[11:6];
 
   // Multiply by the conjugate of the older sample
   assign real_real = newer_re * older_re;
@@ -227,20 +255,20 @@ module bce_ring_reader (
       prod_first <= 1'b0;
       count_segment <= 1'b0;
     end else begin
-      prod_valid <= active_valid;
-      prod_first <= active_valid && (active_cycle == 9'd0);
-      count_segment <= active_valid && (active_cycle == 9'(LAST_PRODUCT));
+      prod_valid <= sample_valid;
+      prod_first <= sample_first;
+      count_segment <= sample_last;
     end
   end
 
   always_ff @(posedge unpack_clk) begin
-    if (active_valid) begin
-      prod_carrier <= active_carrier;
+    if (sample_valid) begin
+      prod_carrier <= sample_carrier;
       prod_re <= product_re;
       prod_im <= product_im;
     end
   end
 
-  assign reader_busy = read_valid || active_valid || prod_valid;
+  assign reader_busy = read_valid || active_valid || sample_valid || prod_valid;
 
 endmodule

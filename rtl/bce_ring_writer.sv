@@ -42,7 +42,9 @@ module bce_ring_writer (
   // Protect the start of the segment still being read
   assign head_written = written[beat_carrier];
   assign oldest_start = (read_open && (read_carrier == beat_carrier)) ? read_start : start_table[8*beat_carrier +: 8];
-  assign ring_full = (8'(head_written - oldest_start) == 8'(bce_pkg::RING_BEATS));
+
+  // Compare with the start moved on by a ring, which only flips its top bit, instead of subtracting
+  assign ring_full = head_written == 8'(oldest_start + 8'(bce_pkg::RING_BEATS));
 
   // Yield the macro to the reader and hold a south beat until its stage frees
   assign south_write = stage_valid && !(read_issue && (read_macro == {1'b1, stage_macro}));

@@ -106,6 +106,7 @@ module bce_stats
   logic [4:0]             op_c_template;
   logic [ENERGY_BITS-1:0] op_c_energy;
   logic [FRAME_BITS-1:0]  op_c_frame;
+  logic                   op_c_forward;
   logic                   op_enable;
   logic                   op_clk;
 
@@ -132,6 +133,7 @@ module bce_stats
       op_c_template <= '0;
       op_c_energy <= '0;
       op_c_frame <= '0;
+      op_c_forward <= 1'b0;
     end else begin
       op_a_valid <= issue;
       op_a_kind <= take_host ? (host_op_clear ? OP_CLEAR : OP_READ) : OP_HIT;
@@ -145,6 +147,7 @@ module bce_stats
       op_c_template <= op_a_template;
       op_c_energy <= op_a_energy;
       op_c_frame <= op_a_frame;
+      op_c_forward <= op_a_valid && op_c_valid && op_a_key == op_c_key;
     end
   end
 
@@ -179,24 +182,39 @@ module bce_stats
     assign capture[m] = capture_fields;
   end
 
-  // Forward the previous op's record when it has the same key
-  logic                  last_valid;
-  logic [9:0]            last_key;
+  // Forward the previous op's record when it has the same key. The op leaving stage C on
+  // this issue edge is the one whose record the last registers take on the next edge, so the
+  // key match is decided here, a cycle ahead of its use.
   logic [FIELD_BITS-1:0] last_record;
-  logic                  forward;
   logic [FIELD_BITS-1:0] old_record;
 
-  assign forward = last_valid && last_key == op_c_key;
-  assign old_record = forward ? last_record : capture[op_c_key[9]];
+  assign old_record = op_c_forward ? last_record : capture[op_c_key[9]];
+
+  // Count up each source in parallel and pick one. Each carry is the AND of the bits below it,
+  // so the increment is a shallow tree, and all ones stay all ones.
+  function automatic logic [15:0] saturating_increment(input logic [15:0] value);
+    logic [15:0] result;
+    logic        full;
+    full = &value;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = value[i] ^ (&(value | ~((16'd1 << i) - 16'd1)));
+    end
+    return result | {16{full}};
+  endfunction
+
+  logic [15:0] last_increment;
+  logic [15:0] capture_increment [2];
+  logic [15:0] new_count;
+
+  assign last_increment = saturating_increment(last_record[15:0]);
+  assign capture_increment[0] = saturating_increment(capture[0][15:0]);
+  assign capture_increment[1] = saturating_increment(capture[1][15:0]);
+  assign new_count = op_c_forward ? last_increment : capture_increment[op_c_key[9]];
 
   // Update the record
   logic [FIELD_BITS-1:0] new_record;
-  logic [15:0]           old_count;
-  logic [15:0]           new_count;
   logic                  write_back;
 
-  assign old_count = old_record[15:0];
-  assign new_count = (old_count == 16'hFFFF) ? old_count : old_count + 16'd1;
   assign write_back = op_c_kind != OP_READ;
 
   always_comb begin
@@ -219,7 +237,7 @@ module bce_stats
   logic result_enable;
   logic result_clk;
 
-  assign result_enable = ~issue_slot & (op_c_valid | last_valid);
+  assign result_enable = ~issue_slot & op_c_valid;
 
   bce_clock_gate u_result_gate (
     .clk       (core_clk),
@@ -230,12 +248,8 @@ module bce_stats
 
   always_ff @(posedge result_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      last_valid <= 1'b0;
-      last_key <= '0;
       last_record <= '0;
     end else begin
-      last_valid <= op_c_valid;
-      last_key <= op_c_key;
       last_record <= new_record;
     end
   end
@@ -353,8 +367,9 @@ module bce_stats
       end
     end else begin
       for (int i = 0; i < FIFO_DEPTH; i++) begin
-        // Shift toward the head on a pop, and write the new record behind the last one
-        if (fifo_push && 3'(i) == fifo_count_next - 3'd1) begin
+        // Shift toward the head on a pop, and write the new record behind the last one.
+        // The late hit_ready only picks between two slots decoded from the count.
+        if (fifo_push && (fifo_pop ? fifo_count == 3'(i + 1) : fifo_count == 3'(i))) begin
           fifo_entry[i] <= fifo_push_data;
         end else if (fifo_pop && i < FIFO_DEPTH-1) begin
           fifo_entry[i] <= fifo_entry[i+1];

@@ -83,13 +83,14 @@ module tb_hold;
   int pop_mode = 0;
   int flush_on_working = 0;
 
-  // Position in the hold's input register, stepped in the next cycle
-  bit          pending_valid = 0;
-  int          pending_carrier;
-  bit          pending_hit;
-  int unsigned pending_template;
-  int unsigned pending_metric;
-  int unsigned pending_energy;
+  // Positions in the hold's entry register (stage 0) and input register (stage 1); the one in
+  // the input register is stepped in the next cycle
+  bit          pending_valid [2] = '{0, 0};
+  int          pending_carrier [2];
+  bit          pending_hit [2];
+  int unsigned pending_template [2];
+  int unsigned pending_metric [2];
+  int unsigned pending_energy [2];
 
   function automatic logic [47:0] model_record(int carrier);
     return {4'(carrier), 6'(model[carrier].held_slot), 5'(model[carrier].held_template), 16'(model[carrier].held_energy), 17'(model[carrier].held_frame)};
@@ -174,8 +175,8 @@ module tb_hold;
   endtask
 
   // Run one cycle: drive the position, follow the walker, step the registered position, pop
-  // the queue. The hold registers each position first, so the walker of this cycle acts
-  // before the position driven in the previous cycle.
+  // the queue. The hold registers each position twice before its loop, so the walker of this
+  // cycle acts before the position driven two cycles earlier.
   task automatic tick(bit valid, bit first, bit last, int carrier, bit hit, int unsigned template_number, int unsigned metric, int unsigned energy);
     @(negedge core_clk);
     cycle++;
@@ -212,15 +213,21 @@ module tb_hold;
       errors++;
     end
 
-    if (pending_valid) begin
-      model_position(pending_carrier, pending_hit, pending_template, pending_metric, pending_energy);
+    if (pending_valid[1]) begin
+      model_position(pending_carrier[1], pending_hit[1], pending_template[1], pending_metric[1], pending_energy[1]);
     end
-    pending_valid = valid;
-    pending_carrier = carrier;
-    pending_hit = hit;
-    pending_template = template_number;
-    pending_metric = metric;
-    pending_energy = energy;
+    pending_valid[1] = pending_valid[0];
+    pending_carrier[1] = pending_carrier[0];
+    pending_hit[1] = pending_hit[0];
+    pending_template[1] = pending_template[0];
+    pending_metric[1] = pending_metric[0];
+    pending_energy[1] = pending_energy[0];
+    pending_valid[0] = valid;
+    pending_carrier[0] = carrier;
+    pending_hit[0] = hit;
+    pending_template[0] = template_number;
+    pending_metric[0] = metric;
+    pending_energy[0] = energy;
 
     if (rel_valid && rel_ready) begin
       check_pop();
@@ -279,7 +286,7 @@ module tb_hold;
 
   task automatic reset_all();
     core_rst_n = 1'b0;
-    pending_valid = 0;
+    pending_valid = '{0, 0};
     for (int c = 0; c < CARRIERS; c++) begin
       model[c] = '{default: 0};
       expected[c].delete();
@@ -303,15 +310,15 @@ module tb_hold;
     add_hit(76, 100);
     segment(3, 256, 63);
 
-    // Check the release cycle: hit at 10 releases at position 75, one cycle after it is driven,
+    // Check the release cycle: hit at 10 releases at position 75, two cycles after it is driven,
     // and the next guard opens there
     reset_all();
     add_hit(10, 500);
     base = cycle;
     for (int i = 0; i < 100; i++) begin
       tick(1, i == 0, i == 99, 4, i == 10 || i == 75, 1, 600, 7);
-      if (u_dut.position_release !== (i == 76)) begin
-        $display("FAIL: position %0d release %b", i - 1, u_dut.position_release);
+      if (u_dut.position_release !== (i == 77)) begin
+        $display("FAIL: position %0d release %b", i - 2, u_dut.position_release);
         errors++;
       end
     end

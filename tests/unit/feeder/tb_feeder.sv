@@ -6,7 +6,7 @@ module tb_feeder;
   localparam int CARRIERS = 16;
   localparam int MAX_SAMPLES = 32768;
   localparam int MAX_CYCLES = 400000;
-  localparam int SELECT_TO_FIRST = 9;
+  localparam int SELECT_TO_FIRST = 10;
   localparam int READY_DELAY = 2;
 
   logic         core_clk = 1'b0;

@@ -35,7 +35,7 @@ module bce_regs_tb;
 
   // Expected fixed values
   localparam logic [31:0] ID_VALUE = 32'h4243_4531;
-  localparam logic [31:0] INFO_VALUE = 32'h0000_1044;
+  localparam logic [31:0] INFO_VALUE = {16'd0, 8'd16, 4'd4, 4'(TEMPLATES_PER_TILE)};
   localparam logic [31:0] THR_FACTOR_RESET = 32'd512;
   localparam logic [31:0] MIN_ENERGY_RESET = 32'd1;
   localparam logic [31:0] GUARD_RESET = 32'd64;
