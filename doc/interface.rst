@@ -377,7 +377,9 @@ keeps its value until the next acknowledge. Every transfer is acknowledged,
 including one to an unmapped address.
 
 Inside the block the request crosses to ``core_clk`` through a two-flop
-synchronizer, and the acknowledge comes back through another. A transfer
+synchronizer, and the acknowledge comes back through another. The core side
+copies the access into its own registers at the first edge at which it sees
+the request and makes the access one ``core_clk`` cycle later. A transfer
 with no wait therefore takes a few cycles of each clock, and the exact count
 changes with the phase between the clocks. Some accesses also wait in the
 core (see Requests that meet). You must wait for ``reg_ack`` and not count
@@ -508,13 +510,14 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
    ``SWEEP_BUSY`` is 1 for the 512 cycles of the clearing sweep after each
    core reset. ``COMMIT_PENDING`` is 1 from a ``COMMIT`` until the copy to
    the active banks. ``FLUSH_BUSY`` is 1 from a ``FLUSH`` until the last
-   flush release has entered the statistics queue. ``ENGINE_BUSY`` is 1
-   while a segment is being read, while a product, window, metric or hit
-   is in flight, while a position is in the hold's input register, and
-   while the release queue or the statistics pipeline holds an operation.
-   It does not cover the output FIFO, and it can be 0 between segments
-   while beats arrive. Templates loaded, no samples and a
-   quiet port give ``ENGINE_BUSY`` = 0, the idle state.
+   flush release has left the hold's release register and entered the
+   statistics queue. ``ENGINE_BUSY`` is 1 while a segment is being read,
+   while a product, window, metric or hit is in flight, while a position is
+   in the hold's entry or input register or a release in its release
+   registers, and while the release queue or the statistics pipeline holds
+   an operation. It does not cover the output FIFO, and it can be 0 between
+   segments while beats arrive. Templates loaded, no samples and a quiet
+   port give ``ENGINE_BUSY`` = 0, the idle state.
 
 ``COMMAND``
    ``COMMIT`` sets ``COMMIT_PENDING``. The whole shadow bank is copied to
@@ -617,13 +620,13 @@ order, and the result is always that of one order.
      - Outcome
    * - Host read or read-and-clear and a hit update on one record
      - Both run in the statistics pipeline in one serial order, and each
-       sees the effect of the ones before it. A host operation goes after
-       the hits already queued when it reaches the statistics unit, and its
-       order with a hit that is released while it waits is free. The latched
-       record holds every hit before the host operation. After a clear the
-       next hit gives a burst count of 1. The count latched by a clear plus
-       the hits after it equals all hits on the key, so nothing is lost or
-       counted twice.
+       sees the effect of the ones before it. When hits wait in the release
+       queue, one of them goes first and then the host operation runs, so
+       its order with the hits in the queue and with a hit that is released
+       while it waits is free. The latched record holds every hit before the
+       host operation. After a clear the next hit gives a burst count of 1.
+       The count latched by a clear plus the hits after it equals all hits
+       on the key, so nothing is lost or counted twice.
    * - Two hit updates on one record, back to back
      - The second sees the first. Its record shows the count of both.
    * - ``TEMPLATE`` write while ``COMMIT_PENDING`` = 1
@@ -665,8 +668,10 @@ order, and the result is always that of one order.
        still processed.
    * - Full output FIFO
      - The record is updated in the SRAM and the output record is dropped.
-       ``DROP_COUNT`` and ``RECORD_COUNT`` count it. The engine does not
-       wait for ``hit_ready``.
+       ``DROP_COUNT`` and ``RECORD_COUNT`` count it. The FIFO counts as full
+       when it holds four records at the edge at which the update finishes,
+       even when ``hit_ready`` takes the head at that edge. The engine does
+       not wait for ``hit_ready``.
    * - Full ring
      - Head-of-line stall: the FIFO head and every beat behind it wait, and
        ``s_axis_tready`` falls when the FIFO is full. ``STALL_COUNT`` counts

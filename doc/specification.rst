@@ -169,19 +169,28 @@ equal by construction.
      - Center
      - top
    * - 8
-     - Reduce 12 to 4 (best of each tile)
+     - Reduce 12 to 4 (best of each tile, all pairs compared at once)
      - Center
      - top
    * - 9
-     - Reduce 4 to 1, merged hit register
+     - Reduce 4 to 1 in two rounds, merged hit register
      - Center
      - top
    * - 10
-     - Hold input register (position stream)
+     - Hold entry register (position stream)
      - Hold
      - top
    * - 11
-     - Hold working register
+     - Hold input register, working register loaded at a segment's first
+       position
+     - Hold
+     - top
+   * - 12
+     - Hold working register (compare and select), release register
+     - Hold
+     - top
+   * - 13
+     - Release queue entry
      - Hold
      - top
 
@@ -190,11 +199,11 @@ center input register takes the tile outputs directly, because both buses
 cross about a millimetre of the top. The side band of the window (valid,
 first and last position of a segment, carrier, energy) is delayed by nine
 cycles to meet the merged hit. The hold registers the position stream at
-cycle 10 and updates its working register at cycle 11, after the merged hit,
-so it is outside the latency limit. If layout finds a long path ahead of the
-merged hit, one more stage fits in the limit. The feeder stages ahead of
-the window register (ring read, capture, unpack, product) are not part of
-the limit.
+cycles 10 and 11 and updates its working register at cycle 12, after the
+merged hit, so it is outside the latency limit. If layout finds a long path
+ahead of the merged hit, one more stage fits in the limit. The feeder stages
+ahead of the window register (ring read, capture, unpack, sample register,
+product) are not part of the limit.
 
 
 Ring and segments
@@ -266,14 +275,18 @@ carrier served counts as 15, and the first selection goes to the
 lowest-numbered ready carrier. A carrier's segments are served in order.
 
 The scheduler sees a segment as ready two cycles after the ring writer takes
-the beat that completes it. The first product of a selected segment leaves the
-feeder nine cycles after the selection, and the next selection can be made
-319 cycles after the previous one, eight cycles before the current segment's
-last product leaves the feeder. When a segment is ready by then, its first
-product follows the last product of the current segment in the next cycle,
-and the segments run back to back at 319 cycles each. Otherwise the
-scheduler selects the next segment in the cycle in which it becomes ready.
-No segment is selected while the statistics sweep runs (see Statistics).
+the beat that completes it. The first product of a selected segment leaves
+the feeder ten cycles after the selection. The reader registers the two
+samples of each product, and the product is formed from those registers and
+registered a cycle later. The next selection can be made 319 cycles after
+the previous one, nine cycles before the current segment's last product
+leaves the feeder. When the scheduler sees a segment ready by then, which
+means that the beat that completes it was taken at least 11 cycles before
+that last product leaves, its first product follows the last product of the
+current segment in the next cycle, and the segments run back to back at 319
+cycles each. Otherwise the scheduler selects the next segment in the cycle
+in which it sees it ready. No segment is selected while the statistics sweep
+runs (see Statistics).
 
 The reader needs one SRAM read every five cycles. It unpacks from a register
 of two beats (ten samples) and fetches the first beats of the next segment
@@ -411,8 +424,18 @@ Reduce
 
 Among the templates whose hit bit is set, the one with the largest metric
 wins. On equal metrics the lowest global template number g = tile x T + j
-wins. The merged hit carries the template number (5 bits), the metric (21),
-the window energy (16) and the carrier (4). The center produces a position
+wins.
+
+The reduce takes two cycles. At cycle 8 the templates of each tile are
+compared in every pair at once. A template that hit wins its tile when its
+metric is greater than that of every lower-numbered template that hit and
+at least that of every higher-numbered one. At cycle 9 the best of tiles 0
+and 1 and the best of tiles 2 and 3 are found first, and then the better of
+the two. In each comparison the lower tile wins on equal metrics, which gives
+the lowest template number across tiles as well.
+
+The merged hit carries the template number (5 bits), the metric (21), the
+window energy (16) and the carrier (4). The center produces a position
 stream, one entry per window position (256 per segment), with the merged hit
 valid when some template hit.
 
@@ -427,18 +450,24 @@ carrier whose segment runs sits in one working register, because the
 compare and select form a loop of one cycle. The other carriers' state is
 kept in a table of 16 entries.
 
-The position stream from the center enters the hold's input register at
-cycle 10, with no logic in front of it. When a segment's first position
-enters the input register, the working register is loaded from the
-carrier's table entry at the same clock edge. The compare-and-select loop
-then applies each position in the input register to the working register
-and writes the result back at cycle 11. In the cycle after the last
-position of the segment, the working register is stored into the table. When the next segment of the same carrier arrives while its state is
-still in the working register, the hold continues from the working register
-and does not load the table entry (the bypass). A segment of another carrier
+The position stream from the center enters the hold's entry register at
+cycle 10, with no logic in front of it, and moves on to the input register
+at cycle 11. When a segment's first position moves from the entry register
+into the input register, the working register is loaded from the carrier's
+table entry at the same clock edge. The table read therefore starts from the
+entry register, which sits beside the table, and not from the center. The
+compare-and-select loop then applies each position in the input register to
+the working register and writes the result back at cycle 12. One cycle
+after the working register has taken the last position of the segment, it
+is stored into the table.
+
+When the next segment of the same carrier arrives while its state is still
+in the working register, the hold continues from the working register and
+does not load the table entry (the bypass). A segment of another carrier
 needs at least one cycle without a position after the previous segment, so
-that the store comes before its load. The 63 fill cycles of every segment
-always give that gap.
+that the working register is stored no later than the clock edge at which
+it is loaded for the new carrier. The 63 fill cycles of every segment always
+give that gap.
 
 For each window position of a carrier, in order, with h the merged hit at
 that position:
@@ -459,22 +488,28 @@ guard below 64, one window length, so the hold releases at most one hit per
 (see Sizes and margins).
 
 A carrier's positions only advance while its segments run, so a carrier that
-goes silent keeps its held hit. A flush (``COMMAND.FLUSH``) releases the held
-hit of every carrier, active or not, in the order 0 to 15, one at a time at
-the rate of the statistics unit. A carrier with nothing held is skipped.
-After its flush release a carrier is in the state of an ended guard, and its
-slot counters are not changed. ``STATUS.FLUSH_BUSY`` is 1 from the command
-until the last flush release has entered the statistics queue. A
-``COMMAND`` write that sets ``FLUSH`` during a flush waits until the flush
-ends (see the Obelisk-BCE interface, section Requests that meet). The order
-between a flush release and a position release of another carrier is not
-fixed. For one carrier, a held hit is released once, by its guard or by the
-flush.
+goes silent keeps its held hit. A flush (``COMMAND.FLUSH``) releases the
+held hit of every carrier, active or not, in the order 0 to 15, one at a
+time at the rate of the statistics unit. A carrier with nothing held is
+skipped. After its flush release a carrier is in the state of an ended
+guard, and its slot counters are not changed. ``STATUS.FLUSH_BUSY`` is 1
+from the command until the last flush release has left its release register
+for the statistics queue. A ``COMMAND`` write that sets ``FLUSH`` during a
+flush waits until the flush ends (see the Obelisk-BCE interface, section
+Requests that meet). The order between a flush release and a position
+release of another carrier is not fixed. For one carrier, a held hit is
+released once, by its guard or by the flush.
 
-Each release enters a queue of four entries in front of the statistics
-unit, as the key ``{carrier[3:0], slot[5:0]}``, the template (5 bits), the
-energy (16) and the frame (17). A position release cannot wait, so the flush
-walker only adds an entry while at least two are free.
+Each release is registered in a release register and enters a queue of
+four entries in front of the statistics unit a cycle later. There are two
+release registers, one for releases from the working register and one for
+flush releases from the table, and both can enter the queue in one cycle.
+A position release is registered at cycle 12, with the working register
+update, and enters the queue at cycle 13. A release carries the key
+``{carrier[3:0], slot[5:0]}``, the template (5 bits), the energy (16) and
+the frame (17). A position release cannot wait, so the flush walker only
+releases while at least two queue entries are free, and it counts a release
+still in a release register as a used entry.
 
 
 Slots and frames
@@ -564,13 +599,14 @@ strict order:
        in parallel (512 cycles).
 
 Each operation sees the effect of every earlier one. When two operations on
-one key follow each other, the later one takes the record from the earlier
-one's write registers, because the SRAM write has not yet happened when it
-reads. So a host access and a hit update on one record give the result of
-the order in which they entered the pipeline, and no hit is lost or counted
-twice. The queue goes first, and a host operation waits at most for the
-hits that are already queued. During the sweep ``STATUS.SWEEP_BUSY`` is 1,
-no segment starts and a host operation waits.
+one key follow each other, the later one takes the record that the earlier
+one computed, because the SRAM write has not yet happened when it reads. So
+a host access and a hit update on one record give the result of the order in
+which they entered the pipeline, and no hit is lost or counted twice. When a
+host operation finds hits waiting in the release queue, one hit goes first
+and the host operation follows, so it waits for at most one hit. During the
+sweep ``STATUS.SWEEP_BUSY`` is 1, no segment starts and a host operation
+waits.
 
 Update pipeline
 ---------------
@@ -593,19 +629,27 @@ read slot of an operation:
      - Read data captured in a register at the macro pins
    * - r+2
      - New record computed from the capture register, or from the previous
-       operation's write registers when it had the same key, and loaded into
-       the write registers
+       operation's new record when it had the same key, and loaded into the
+       write registers and into a copy kept for the next operation
    * - r+3
      - SRAM write (write slot)
 
 The next operation reads at r+2, before this one writes, and is served by
 the forwarding above. The one after it reads at r+4 and finds the record in
-the SRAM.
+the SRAM. Whether an operation takes the forwarded record is decided as it
+enters step r+2, by comparing its key with that of the operation leaving
+that step, and the result is kept in a register. A forwarded record is used
+only when the two operations follow each other with no free slot between
+them.
 
-The output FIFO holds four records, and ``hit_data`` and ``hit_valid`` come
-from its head registers. When the FIFO is full, the record is still updated
-in the SRAM, the output record is dropped and ``DROP_COUNT`` counts it. The
-statistics unit does not wait for ``hit_ready``.
+The output FIFO holds four records in a chain of registers. ``hit_data``
+comes from the head entry and ``hit_valid`` from a register, so both leave
+straight from flops. A pop moves every entry one place toward the head, and
+a new record is written behind the last one. A hit update that finishes
+while the FIFO holds four records is dropped, even when ``hit_ready`` takes
+the head at the same edge. Its record is still updated in the SRAM, and
+``DROP_COUNT`` counts the dropped output record. The statistics unit does
+not wait for ``hit_ready``.
 
 
 Registers
@@ -955,22 +999,30 @@ The scan outputs are tied to 0 in the RTL, and the flow stitches the chains.
 Register crossing
 =================
 
-The register port runs on ``reg_clk`` and reaches the core registers
-through a four-phase handshake. The ``reg_clk`` side captures ``reg_addr``,
+The register port runs on ``reg_clk`` and reaches the core registers through
+a four-phase handshake. The ``reg_clk`` side captures ``reg_addr``,
 ``reg_we`` and ``reg_wdata`` when it starts a transfer and raises its
 request level. The ``core_clk`` side sees the request through a two-flop
-synchronizer (``bce_sync``) and makes the access, which can wait (for a
-commit, a flush, the sweep or the release queue). It puts read data in a
-``core_clk`` hold register and raises its acknowledge level. The ``reg_clk``
-side sees the acknowledge through a second two-flop synchronizer, takes the
-read data, raises ``reg_ack`` and drops its request level. The core side
-drops its acknowledge when it sees the request fall. The ``reg_clk`` side
-drops ``reg_ack`` when the host drops ``reg_req``, and starts no new
-transfer until it sees the acknowledge low.
+synchronizer (``bce_sync``). At the first ``core_clk`` edge at which the
+synchronized request is high, it copies the access (``reg_we``, address and
+write data) from the ``reg_clk`` capture registers into ``core_clk``
+registers. One ``core_clk`` cycle later it starts the access from those
+copies, so no ``core_clk`` decode is timed from a ``reg_clk`` register. The
+access can wait (for a commit, a flush, the sweep or the release queue). The
+core side puts read data in a ``core_clk`` hold register and raises its
+acknowledge level. The ``reg_clk`` side sees the acknowledge through a
+second two-flop synchronizer, takes the read data, raises ``reg_ack`` and
+drops its request level. The core side drops its acknowledge when it sees
+the request fall. The ``reg_clk`` side drops ``reg_ack`` when the host drops
+``reg_req``, and starts no new transfer until it sees the acknowledge low.
 
 The address, write data and read data cross without synchronizers. They
-are held stable while the level that qualifies them is up and are used only
-after that level has passed two synchronizer stages.
+are held stable while the level that qualifies them is up and are taken into
+the other domain only after that level has passed two synchronizer stages.
+The copies of the access are taken once for each rise of the synchronized
+request, and neither the capture registers nor the copies are reset, so a
+reset of either domain never changes the access under an operation that is
+still being made.
 
 
 Resets
@@ -1063,16 +1115,22 @@ handshake between the domains.
 
 A core reset needs no ``reg_clk`` edge. The core side of the crossing is
 cleared at assertion, and the ``reg_clk`` side keeps its request up until it
-sees an acknowledge, so the core side takes the request up again after
-release. An SRAM access cut short by the reset can leave one word wrong,
+sees an acknowledge. After release the core side sees the request rise
+again through its synchronizer, copies the access again and makes it a
+cycle later. An SRAM access cut short by the reset can leave one word wrong,
 which does no harm because a ring word is written again before it is read
 and the sweep clears the statistics macros. Two ``core_clk`` cycles are
 therefore a margin over the reset net's delay and the flops' minimum pulse
 width.
 
 A register reset drops the request level at once. The core side needs up to
-three ``core_clk`` cycles (25.5 ns) to see it fall through its synchronizer
-and drop its acknowledge. Two ``reg_clk`` cycles (40 ns) cover that, and the
-``reg_clk`` side then needs two more edges to leave reset. By then the
-acknowledge of the abandoned transfer has fallen, so it cannot complete the
-next transfer.
+three ``core_clk`` cycles (25.5 ns) to act on it. The fall passes the
+synchronizer in two edges, the first of which comes within a cycle, and at
+the third edge the core side drops its acknowledge and clears the flag that
+marks the access as copied. The copy adds no time here, because both are
+cleared at that third edge. Two ``reg_clk`` cycles (40 ns) cover that
+time, and the ``reg_clk`` side then needs two more edges to leave reset before
+it can raise a new request. By then the acknowledge of the abandoned
+transfer has fallen, so it cannot complete the next transfer, and the next
+request is seen as a new rise, so the core side copies the new access before
+it makes it.
