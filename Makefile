@@ -36,7 +36,7 @@ FORCE:
 define level_rules
 
 build/$(1)/synth.stamp: FORCE
-	@$(STAMP) $$@ $(3) flow/scripts/synth.tcl flow/scripts/abc_delay.script flow/$(1)/setup.tcl
+	@$(STAMP) $$@ $(3) flow/scripts/synth.tcl flow/scripts/abc_delay.script flow/scripts/abc_speed.script flow/$(1)/setup.tcl
 
 build/$(1)/synth.v: build/$(1)/synth.stamp
 	@echo "synth: $(1)"

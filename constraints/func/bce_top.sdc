@@ -18,6 +18,7 @@ source $constraints_dir/bce_top/environment.sdc
 # Budgets of the specification's port table
 set stream_budget 3.8
 set reset_budget [expr {0.25 * $core_period}]
+set reset_bound $core_period
 set hit_budget 4.6
 set register_budget 10.0
 

@@ -4,12 +4,15 @@
 set design_top bce_tile
 set synth_blackboxes {}
 set synth_macro_libs {}
-set synth_clock_period_ps 8510
 set synth_options {-booth}
 set synth_parameters {}
+
 # Map with ABC's speed script here: the delay script gave 13% more cells at four templates,
-# past the tile's ceiling of 30,000, and the tile still meets its period without it
-set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+# past the tile's ceiling of 30,000, and the tile still meets its period without it. The
+# sizing steps take the top's target of 5.5 ns (two thirds of the period, the rest left to
+# wires, setup, uncertainty, derate and skew).
+set synth_abc_script flow/scripts/abc_speed.script
+set synth_abc_delay_ps 5500
 
 # Libraries and constraints
 set macro_lefs {}

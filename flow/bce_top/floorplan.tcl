@@ -134,6 +134,87 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_left-$gap_right
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_tracks -min_distance_in_tracks
 
+# Put every register that meets an SRAM pin at that pin: the capture register of each read
+# data bit in the two rows next to the macro, and each register that drives an address, data
+# or control pin of that macro alone in the two rows beyond. Read data comes about 6.5 ns
+# after the clock at the slow corner, which leaves no time for a wire across the core. The
+# registers stay fixed through global placement only, so that the rest gathers round them.
+proc is_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc place_register {inst x y} {
+  global core_left core_bottom site_width row_height
+  set column [expr {round(($x - $core_left) / $site_width)}]
+  set row [expr {round(($y - $core_bottom) / $row_height)}]
+  $inst setLocation [dbu [expr {$core_left + $column * $site_width}]] [dbu [expr {$core_bottom + $row * $row_height}]]
+  $inst setPlacementStatus FIRM
+}
+
+set pin_registers 0
+foreach path [concat $sram_north $sram_south] {
+  set macro [find_macro $path]
+  set box [$macro getBBox]
+  if {$path in $sram_north} {
+    set first_row [expr {[um [$box yMin]] - $halo_y - $row_height}]
+    set step [expr {-$row_height}]
+  } else {
+    set first_row [expr {[um [$box yMax]] + $halo_y}]
+    set step $row_height
+  }
+  set captures 0
+  set drivers 0
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set pin_box [$iterm getBBox]
+    set x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set others {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $macro} {
+        lappend others $other
+      }
+    }
+    if {[$iterm isOutputSignal]} {
+      set load [lindex $others 0]
+      if {[llength $others] != 1 || ![is_flop [$load getInst]] || [[$load getMTerm] getName] ne "D"} continue
+      place_register [$load getInst] $x [expr {$first_row + ($captures % 2) * $step}]
+      incr captures
+    } else {
+      set driver [lindex $others 0]
+      if {[llength $others] != 1 || ![is_flop [$driver getInst]] || [[$driver getMTerm] getName] ne "Q"} continue
+      place_register [$driver getInst] $x [expr {$first_row + (2 + $drivers % 2) * $step}]
+      incr drivers
+    }
+  }
+  puts "floorplan: $path has $captures capture and $drivers driving registers at its pins"
+  incr pin_registers [expr {$captures + $drivers}]
+}
+
+# Put each register that drives an output port, or is the only load of an input port, at its
+# pin on the core's edge
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [regexp {^(scan_|test_mode|core_clk|reg_clk)} [$bterm getName]]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set iterm [lindex $iterms 0]
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {![is_flop $inst] || !(([$bterm getIoType] eq "OUTPUT" && $pin eq "Q") || ([$bterm getIoType] eq "INPUT" && $pin eq "D"))} continue
+  set pin_box [$bterm getBBox]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {[um [$pin_box xMin]] < $center_x} {
+    set x $core_left
+  } else {
+    set x [expr {$core_right - [um [[$inst getMaster] getWidth]]}]
+  }
+  place_register $inst $x $y
+  incr port_registers
+}
+puts "floorplan: $pin_registers registers at SRAM pins, $port_registers at ports, fixed until global placement"
+
 # Connect the supplies of cells, SRAMs and tiles
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}

@@ -5,10 +5,18 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 set design_top bce_top
 set synth_blackboxes {bce_tile}
 set synth_macro_libs [list $platform/lib/${sram}_slow_1p08V_125C.lib]
-set synth_clock_period_ps 8510
 set synth_options {-booth}
 set synth_parameters {}
-set synth_abc_script flow/scripts/abc_delay.script
+
+# Map with ABC's speed script: at the same area as the delay script it gave 16,300 logic
+# cells against 21,600 and the same slack after placement, which keeps the top under its
+# ceiling of 34,000 cells. Its mapper counts delay in logic levels; the sizing steps after
+# it take a target of 5.5 ns, two thirds of the period, and leave the rest to wires, the
+# scan flop's setup (0.36 ns), the 0.26 ns uncertainty, the 5% derate and the clock skew.
+# At the full period ABC recovered area on every path shorter than its longest and left
+# the 32-bit counters as ripple chains.
+set synth_abc_script flow/scripts/abc_speed.script
+set synth_abc_delay_ps 5500
 
 # Libraries and constraints: the SRAM's kit views and the tile's own
 set tile_views build/bce_tile/views

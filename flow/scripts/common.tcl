@@ -67,12 +67,28 @@ proc read_libraries {{corners {slow fast}}} {
   }
 }
 
+# Read an SDC file and stop on any object that it names and the design lacks. The reader
+# only warns there (STA-0349, STA-0351, STA-0361, STA-0363, STA-0366 and the like) and the
+# constraint is then silently lost.
+proc read_sdc_checked {path} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $path} message options]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    return -options $options $message
+  }
+  set unmatched [regexp -all -inline -line {^.*\[WARNING STA-[0-9]+\].*not found.*$} $log]
+  if {[llength $unmatched]} {
+    error "constraints: [llength $unmatched] names in $path match nothing:\n[join $unmatched \n]"
+  }
+}
+
 # Read the flow's constraints: the functional SDC with scan_en and test_mode left free, so
 # that shift paths get hold repair too
 proc read_constraints {} {
   global sdc_func
   set ::flow_scan_free 1
-  read_sdc $sdc_func
+  read_sdc_checked $sdc_func
 }
 
 proc set_parasitics_model {} {

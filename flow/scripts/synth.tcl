@@ -61,8 +61,17 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
-abc -script $synth_abc_script -liberty $slow_lib -constr $constraints \
-  -D $synth_clock_period_ps {*}$dont_use_args
+
+# Put the level's delay target into a run-time copy of its ABC script, since yosys fills in
+# {D} only in its own scripts and never in a sourced file
+set file [open $synth_abc_script]
+set abc_commands [string map [list "{D}" "-D $synth_abc_delay_ps"] [read $file]]
+close $file
+set abc_script $build_dir/abc.script
+set file [open $abc_script w]
+puts -nonewline $file $abc_commands
+close $file
+abc -script $abc_script -liberty $slow_lib -constr $constraints {*}$dont_use_args
 splitnets
 opt_clean -purge
 

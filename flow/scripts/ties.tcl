@@ -24,18 +24,34 @@ proc share_tie_cells {master_name output max_loads} {
   }
   set loads [lsort -dictionary -index 1 $loads]
 
-  # Give each group of neighbouring bits one tie cell
+  # Give each group of neighbouring bits one tie cell. A macro's pins share a tie cell only
+  # with pins of the same macro, since a tie net from one macro to the next spans a
+  # millimetre and breaks the slew limit.
   set count 0
-  for {set first 0} {$first < [llength $loads]} {incr first $max_loads} {
-    set tie [odb::dbInst_create $block $master "tie_${master_name}_$count"]
-    set net [odb::dbNet_create $block "tie_${master_name}_net_$count"]
-    [$tie findITerm $output] connect $net
-    foreach load [lrange $loads $first [expr {$first + $max_loads - 1}]] {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
+  set group {}
+  set group_key ""
+  foreach load [concat $loads {{}}] {
+    set iterm [lindex $load 0]
+    set key ""
+    if {$iterm ne ""} {
+      set inst [$iterm getInst]
+      set key [expr {[[$inst getMaster] isBlock] ? [$inst getName] : "cells"}]
     }
-    incr count
+    if {[llength $group] && ($key ne $group_key || [llength $group] == $max_loads)} {
+      set tie [odb::dbInst_create $block $master "tie_${master_name}_$count"]
+      set net [odb::dbNet_create $block "tie_${master_name}_net_$count"]
+      [$tie findITerm $output] connect $net
+      foreach grouped $group {
+        $grouped disconnect
+        $grouped connect $net
+      }
+      set group {}
+      incr count
+    }
+    if {$iterm ne ""} {
+      lappend group $iterm
+      set group_key $key
+    }
   }
 
   # Remove the tie cells that now drive nothing
