@@ -130,3 +130,4 @@ check-floorplan:
 
 # Checks on every landing
 include mk/ci.mk
+include mk/pictures.mk
