@@ -82,3 +82,63 @@ slack at the fast corner. A dash means the stage did not produce the figure.
      - 34,857
      - 708,699
      - top_place_1.rst
+   * - top-place-d55
+     - b23739e
+     - bce_top
+     - place
+     - -0.751
+     - -64.3
+     - -
+     - -
+     - -
+     - 36,438
+     - 733,043
+     - top_place_2.rst
+   * - top-place-s55
+     - b23739e
+     - bce_top
+     - place
+     - -0.728
+     - -82.9
+     - -
+     - -
+     - -
+     - 31,013
+     - 733,918
+     - top_place_2.rst
+   * - top-place-3
+     - b23739e
+     - bce_top
+     - place
+     - +0.003
+     - 0
+     - -
+     - -
+     - -
+     - 30,156
+     - 715,351
+     - top_place_2.rst
+   * - top-place-4
+     - b23739e
+     - bce_top
+     - place
+     - +0.005
+     - 0
+     - -
+     - -
+     - -
+     - 30,133
+     - 714,785
+     - top_place_2.rst
+   * - top-place-5
+     - d244f8f
+     - bce_top
+     - place
+     - -0.003
+     - -0.004
+     - -
+     - -
+     - -
+     - 30,024
+     - 713,598
+     - top_place_2.rst
