@@ -299,6 +299,11 @@ module bce_tb;
   logic [15:0] reference_count [1024];
   logic [4:0] reference_template = '0;
 
+  // Flush release that races a read-and-clear of its key
+  int race_carrier = -1;
+  bit race_seen = 1'b0;
+  logic [63:0] race_record = '0;
+
   function automatic logic [31:0] config_reset_value(input int index);
     if (index == 1) begin
       return 32'd512;
@@ -768,6 +773,14 @@ module bce_tb;
                          expected_index[other][0], other));
           return;
         end
+      end
+      // A read-and-clear of the key that went first leaves the release a count of 1
+      if (carrier == race_carrier && record == {expected_queue[carrier][0][63:16], 16'd1}) begin
+        expected_queue[carrier][0] = record;
+      end
+      if (carrier == race_carrier) begin
+        race_seen = 1'b1;
+        race_record = record;
       end
       if (expected_queue[carrier][0] != record) begin
         fail($sformatf("record mismatch on carrier %0d: got %s, expected %s (records.hex entry %0d)", carrier,
@@ -1560,6 +1573,71 @@ module bce_tb;
     $display("bench: service: carrier %0d first, others 0x%04h: served%s", first, others, seen);
   endtask
 
+  // Clear the key of one carrier's held hit while the flush walker releases every carrier. The host
+  // op enters the update pipeline after at most one queued release, so it meets the releases of
+  // the carriers around it back to back; either order is allowed, but the release must count
+  // exactly once.
+  task automatic flush_race(input int target);
+    logic [9:0] key;
+    logic [15:0] count_before;
+    logic [31:0] clear_low;
+    logic [31:0] clear_high;
+    logic [31:0] read_low;
+    logic [31:0] read_high;
+    logic [63:0] cleared;
+    logic [63:0] kept;
+    string order;
+
+    // Give every carrier a held hit
+    for (int carrier = 0; carrier < 16; carrier++) begin
+      fill_carrier(carrier, 0);
+    end
+    wait_engine_idle("flush race");
+    key = {4'(target), reference_held_slot[target]};
+    count_before = reference_count[key];
+
+    // Flush, then clear the target's key at once
+    reference_flush();
+    race_carrier = target;
+    race_seen = 1'b0;
+    reg_write(ADDR_COMMAND, COMMAND_FLUSH);
+    reg_write(ADDR_STATS_CMD, {15'h0, 1'b1, 6'h0, key});
+    reg_read(ADDR_STATS_LO, clear_low);
+    reg_read(ADDR_STATS_HI, clear_high);
+    wait_status_clear(32'h1 << STATUS_FLUSH_BUSY, STATUS_TIMEOUT);
+    wait_engine_idle("flush race");
+    race_carrier = -1;
+    if (!race_seen) begin
+      fail($sformatf("flush race: no release of carrier %0d arrived", target));
+    end
+
+    // Read the key once the engine is idle
+    reg_write(ADDR_STATS_CMD, {22'h0, key});
+    reg_read(ADDR_STATS_LO, read_low);
+    reg_read(ADDR_STATS_HI, read_high);
+    cleared = {clear_high, clear_low};
+    kept = {read_high, read_low};
+
+    // Require one count from the release, taken by the clear or left after it
+    if (kept == {key, 54'h0}) begin
+      order = "release, then clear";
+      if (cleared != race_record) begin
+        fail($sformatf("flush race on key 0x%03h (count %0d before): the clear returned %s after the release %s",
+                       key, count_before, describe_record(cleared), describe_record(race_record)));
+        return;
+      end
+    end else begin
+      order = "clear, then release";
+      if (kept != race_record || race_record[15:0] != 16'd1 || cleared[63:54] != key || cleared[15:0] != count_before) begin
+        fail($sformatf("flush race on key 0x%03h (count %0d before): the clear returned %s, the release sent %s, the record now reads %s",
+                       key, count_before, describe_record(cleared), describe_record(race_record), describe_record(kept)));
+        return;
+      end
+    end
+    reference_count[key] = kept[15:0];
+    $display("bench: service: flush race on carrier %0d, key 0x%03h, count %0d before: %s", target, key, count_before, order);
+  endtask
+
   task automatic run_service();
     logic [31:0] value;
     logic [31:0] status;
@@ -1624,6 +1702,11 @@ module bce_tb;
              meaningful);
     wait_engine_idle("sweep");
 
+    // Give carrier 9 a long slot from phase 512, so that the phase it stores has bit 9 set after
+    // every other pair of its segments, while the other carriers count to 256 and hold no such bit
+    config_set(ADDR_SLOT_LEN + 16'd72, 32'hFFFF);
+    config_set(ADDR_FRAME_OFFSET + 16'd72, {10'h0, 6'd20, 16'd512});
+
     // Round robin: carrier 15 first, then the lowest ready carrier, for every lowest carrier
     for (int lowest = 0; lowest < 15; lowest++) begin
       service_round(15, (16'h1 << lowest) | ((16'h1 << (lowest + 2)) & 16'h7FFF) | ((16'h1 << (lowest + 5)) & 16'h7FFF), 1);
@@ -1670,6 +1753,13 @@ module bce_tb;
     end
     check_reference_idle("after the waited commit");
     flush_and_check("after the waited commit");
+
+    // Read-and-clear against the flush releases, the key moving along the walk past the carriers
+    // whose releases the host op meets
+    for (int target = 6; target < 12; target++) begin
+      flush_race(target);
+    end
+    check_reference_idle("flush race");
 
     // Test mode: the core reset comes from its pin, and the register port still works
     $display("bench: service: test_mode = 1 with scan_en = 0, core reset pulse");
