@@ -97,7 +97,9 @@ check has not been run on this design yet.
      - Vertical Metal4 straps about every 100 um tie the rails to the
        Metal5 straps.
      - Tile ``signoff run`` grid and ir checks. CI unconnected-supply check
-     - planned
+       in ``make tile-place``
+     - passed (grid, and ir at 0.073% in the tile's first full run; the
+       placement stage stops on a grid with its Metal4 straps removed)
    * - 8
      - With no full-adder cell and scan flops of 63.5 um\ :sup:`2`, a tile
        has about 0.30 mm\ :sup:`2` of cells, not 0.25, and the outline was

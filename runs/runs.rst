@@ -142,3 +142,15 @@ slack at the fast corner. A dash means the stage did not produce the figure.
      - 30,024
      - 713,598
      - top_place_2.rst
+   * - tile-signoff-1
+     - c24fc59
+     - bce_tile
+     - signoff (routed layout of tile-finish-1)
+     - -0.488
+     - -3.05
+     - +0.044
+     - -
+     - 0
+     - 20,731
+     - 299,485
+     - tile_signoff_1.rst

@@ -19,7 +19,9 @@ The picture is the placed top of run `top-place-5` (drawn by `make pictures`);
 
 Figures come from the runs named in the table, listed in `runs/runs.rst` with
 their records. "Not run" means no run has produced the figure yet. No level is
-signed off: `signoff run` has not been run in full on either level.
+signed off. The tile has had one full `signoff run` (25 checks passed; antenna,
+slack and record failed, the first two listed in `signoff/pending`); the top
+has had none.
 
 | Target (specification) | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -27,7 +29,9 @@ signed off: `signoff run` has not been run in full on either level.
 | Setup at the slow corner, bce_top, placed | WNS no worse than -0.43 ns | -0.003 ns (TNS -0.004 ns) | top-place-5 | d244f8f |
 | Setup at the slow corner, bce_tile, routed (flow's extraction) | 0 | -0.082 ns | tile-finish-1 | a2a8b82 |
 | Hold at slow and fast, bce_tile, routed (flow's extraction) | 0 | +0.20 ns, +0.04 ns | tile-finish-1 | a2a8b82 |
-| Setup and hold with `signoff`, both levels, every mode and corner | 0 | not run | | |
+| Setup with `signoff`, bce_tile, func, slow / typical / fast | 0 | -0.488 / +1.386 / +2.092 ns (pending) | tile-signoff-1 | c24fc59 |
+| Hold with `signoff`, bce_tile, slow / fast | 0 | +0.211 / +0.044 ns | tile-signoff-1 | c24fc59 |
+| Setup and hold with `signoff`, bce_top | 0 | not run | | |
 | Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | bench, `signoff --only design,bench` | b23739e |
 | Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same | b23739e |
 | Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | `tests/unit/latency/run.sh` | this landing |
@@ -36,7 +40,10 @@ signed off: `signoff run` has not been run in full on either level.
 | Cells, bce_tile (placed) | ceiling 30,000 | 20,015 | tile-place-1 | a2a8b82 |
 | Cells, bce_top's own (placed) | ceiling 34,000 | 30,024 | top-place-5 | d244f8f |
 | Placed cells in all, four tiles and the top | about 77,000 | 110,084 at T = 3, the lowest accepted T | tile-place-1, top-place-5 | d244f8f |
-| Static IR drop | 3% (1.5% a level) | not run | | |
+| Static IR drop, bce_tile | 1.5% | 0.073% | tile-signoff-1 | c24fc59 |
+| Static IR drop, bce_top | 1.5% | not run | | |
+| DRC and LVS, bce_tile | no marker | DRC 0 markers (density not checked), LVS passed | tile-signoff-1 | c24fc59 |
+| Antenna, bce_tile | none | 7 nets over the ratio of 200 (pending) | tile-signoff-1 | c24fc59 |
 | Idle standard-cell power | at most 15% of full load | not run | | |
 | Coverage, lines and branches | 90% | 98.3%, 94.8% | `signoff --only coverage` | b23739e |
 | Mutants, bce_top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` | b23739e |
@@ -59,8 +66,11 @@ Open:
 
 - Top clock tree: the trial tree misses setup by about 1.35 ns at the clock
   gate enables and fails legalization (`runs/top_place_2.rst`).
-- Top routing and GDS, the tile's ECO stage (did not converge), and every
-  full `signoff run`, so no level is signed off.
+- The tile misses sign-off setup by 0.488 ns at the slow corner and has 7
+  antenna nets (`runs/tile_signoff_1.rst`, `signoff/pending`); its ECO stage
+  did not converge.
+- Top routing and GDS, and the top's full `signoff run`, so no level is
+  signed off.
 - The project's own scripts for flat timing, idle power, IR drop, scan shift
   through every chain and the four-state netlist simulation are not written
   yet.
