@@ -131,3 +131,4 @@ check-floorplan:
 # Checks on every landing
 include mk/ci.mk
 include mk/pictures.mk
+include mk/scan.mk

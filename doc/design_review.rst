@@ -125,9 +125,11 @@ check has not been run on this design yet.
      - minor
      - In ``test_mode`` each domain's reset comes straight from its pin.
      - Bench run ``service`` (a core reset pulse in ``test_mode``, then
-       register accesses and traffic). Scan shift simulation through every
-       chain
-     - bench passed, scan shift planned
+       register accesses and traffic). Scan shift simulation
+       ``scripts/scan_shift.sh`` through every chain, with ``test_mode`` and
+       ``scan_en`` held at 1 after a reset pulse on the pins
+     - passed (bench; scan shift on the routed tile's 4 chains and the placed
+       top's own 8 chains)
 
 The review found no fault in the mode names, clock periods, uncertainty or
 port budgets, in the SRAM read budget with capture registers at the pins, in

@@ -71,9 +71,13 @@ Open:
   did not converge.
 - Top routing and GDS, and the top's full `signoff run`, so no level is
   signed off.
-- The project's own scripts for flat timing, idle power, IR drop, scan shift
-  through every chain and the four-state netlist simulation are not written
-  yet.
+- The project's own scripts for flat timing, idle power, the summed IR drop
+  and the four-state netlist simulation are not written yet. The scan shift
+  simulation (`scripts/scan_shift.sh`, `make scan-shift`, `make
+  scan-shift-top`) flushes the routed tile's 4 chains (370 and 371 flops) and
+  the placed top's own 8 chains (1,019 to 1,020 flops on `core_clk`, 87 on
+  `reg_clk`); the tiles' chains inside the top are checked at the tile level
+  only.
 - The top's seven `core_clk` scan chains hold 1,019 to 1,020 flops, over the
   1,000 that `scripts/check_floorplan.tcl` allows, so that check fails on the
   top; CI runs it on the tile only.
@@ -115,6 +119,7 @@ in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in
 | `make ci` | The test command: model self-test and case replay, unit tests, `signoff run --only lock,design,bench,mutants` on both levels, the tile through global placement, `signoff run --early` on both levels, and the floorplan check. `.ci/run` installs what it needs and calls it. |
 | `make tile-place`, `make top-place` | Synthesis, floorplan and placement of one level; each stage saves `build/LEVEL/STAGE.odb` |
 | `make pictures` | Placed layout pictures of both levels into `runs/` |
+| `make scan-shift`, `make scan-shift-top` | Scan shift through every chain of the routed tile, and of the placed top's own chains |
 | `make utilization` | Utilizations of both levels as the specification defines them |
 | `make check-floorplan` | Placed design and flow settings against the floorplan and scan targets |
 
