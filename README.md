@@ -46,7 +46,7 @@ has had none.
 | Antenna, bce_tile | none | 7 nets over the ratio of 200 (pending) | tile-signoff-1 | c24fc59 |
 | Idle standard-cell power | at most 15% of full load | not run | | |
 | Coverage, lines and branches | 90% | 98.3%, 94.8% | `signoff --only coverage` | b23739e |
-| Mutants, bce_top | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` | b23739e |
+| Mutants, bce_top | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` | 411933e |
 | Mutants, bce_tile | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants` | c24fc59 |
 
 ## Closed and open
