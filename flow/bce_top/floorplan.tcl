@@ -113,17 +113,53 @@ dict for {path site} $tile_sites {
 }
 puts "floorplan: center column [format %.1f $center_width] um, strips [format %.1f [expr {$center_width / 2}]] um, tile channel $tile_channel_um um"
 
-# Keep logic out of the channel between the two tiles of a column, which is for routing.
-# Global placement put 629 cells there. The blockage is soft, since repair buffers on the
-# nets that cross the channel can be legalized nowhere else within reach.
-foreach side {west east} {
-  set channel [odb::dbBlockage_create $block [dbu $tile_x($side)] [dbu [expr {$tile_y(south) + $tile_height}]] \
-    [dbu [expr {$tile_x($side) + $tile_width}]] [dbu $tile_y(north)]]
-  $channel setSoft
-}
-
 # Keep cells out of a halo around every macro
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Keep logic out of the channel between the two tiles of a column, which is for routing:
+# take the rows out there. A placement blockage did not serve. Soft, it let global placement
+# put the statistics update logic in the east channel, and legalizing the clock tree's
+# buffers there later pushed that logic up to 370 um along the channel (run top-cts-1).
+# Hard, global placement still put cells there and detailed placement could not legalize
+# them (DPL-0036). With the rows cut, and Metal5 free over the tiles, the top's global
+# routing ended without overflow (trial-top-7), where it had overflowed in about 5,000
+# gcells around the east channel (trial-top-5).
+proc cut_channel_rows {x_low x_high y_low y_high} {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    incr cut
+    set left_sites [expr {($x_low - $row_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$row_x + int(ceil(($x_high - $row_x) / double($site_width))) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+  return $cut
+}
+set channel_rows 0
+foreach side {west east} {
+  incr channel_rows [cut_channel_rows [dbu $tile_x($side)] [dbu [expr {$tile_x($side) + $tile_width}]] \
+    [dbu [expr {$tile_y(south) + $tile_height}]] [dbu $tile_y(north)]]
+}
+if {$channel_rows == 0} {
+  error "floorplan: no rows found in the tile channels"
+}
+puts "floorplan: $channel_rows rows cut in the tile channels"
 
 # Pins: stream and core clock on the west edge, hit stream and register port on the east
 # edge, between the SRAM rows; test pins south, in the gap between the first two SRAMs

@@ -142,3 +142,17 @@ if {[info commands repair_timing] ne "" && [info commands repair_timing_stock] e
     repair_timing_stock {*}$args -skip_buffering
   }
 }
+
+# Legalization with a wider search. With the tile channels cut out of the rows, the east
+# strip fills to about 95% beside the channel, and detailed placement with its default
+# search left three cells unplaced there (DPL-0036); allowing moves of up to 1,000 um across
+# and 300 um up or down placed them all (trial run of this change).
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_stock] eq ""} {
+  rename detailed_placement detailed_placement_stock
+  proc detailed_placement {args} {
+    if {"-max_displacement" ni $args} {
+      lappend args -max_displacement {1000 300}
+    }
+    detailed_placement_stock {*}$args
+  }
+}

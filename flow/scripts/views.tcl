@@ -13,8 +13,57 @@ if {$stage eq "finish"} {
   estimate_parasitics -placement
 }
 
+# Take the obstruction on the supply pin layer out of an abstract, after making sure that no
+# signal or clock wire of the level lies on that layer (the decoder's opcode 12 ends a wire)
+proc free_supply_layer {lef layer} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [set wire [$net getWire]] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != 12} {
+      set wire_layer [$decoder getLayer]
+      if {$wire_layer ne "NULL" && [$wire_layer getName] eq $layer} {
+        error "views: net [$net getName] has a wire on $layer, which the abstract would leave open"
+      }
+    }
+  }
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set skip [expr {$name eq $layer}]
+    }
+    if {$skip} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  if {$dropped == 0} {
+    error "views: no $layer obstruction found in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "views: dropped the $layer obstruction ($dropped lines) from $lef"
+}
+
 file mkdir $build_dir/views
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/views/$design_top.lef
+  # The level draws nothing on its supply pin layer but the supply straps, which the
+  # abstract gives as pins. Drop the obstruction over the whole outline on that layer, so
+  # that the top can route across the level between the straps.
+  free_supply_layer $build_dir/views/$design_top.lef $supply_pin_layer
 }
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $build_dir/views/${design_top}_$corner.lib
