@@ -30,14 +30,17 @@ global_route -end_incremental
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+# Stop before the router's stubborn-tile passes: on the tile they began at iteration 27,
+# took up to 16 minutes each from iteration 43 on, and did not clear the last short. The
+# finishing stage routes the nets of any violation left again.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 26 -verbose 1
 
 # Repair the antennas that the detailed routes still break, which the global routes hid,
 # and route the diodes in
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
   check_placement -verbose
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 16 -verbose 1
 }
 
 write_stage route
