@@ -32,7 +32,8 @@ all: tile top
 FORCE:
 
 # Stage rules of one level
-# $(1) level, $(2) short name, $(3) RTL files, $(4) constraint files, $(5) inputs from other levels
+# $(1) level, $(2) short name, $(3) RTL files, $(4) constraint files, $(5) inputs from other levels,
+# $(6) layouts from other levels that the finishing stage streams in
 define level_rules
 
 build/$(1)/synth.stamp: FORCE
@@ -59,8 +60,8 @@ build/$(1)/cts.stamp: FORCE | build/$(1)/place.odb
 build/$(1)/route.stamp: FORCE | build/$(1)/cts.odb
 	@$(STAMP) $$@ build/$(1)/cts.stamp flow/scripts/route.tcl
 
-build/$(1)/finish.stamp: FORCE | build/$(1)/route.odb
-	@$(STAMP) $$@ build/$(1)/route.stamp flow/scripts/finish.tcl
+build/$(1)/finish.stamp: FORCE | build/$(1)/route.odb $(6)
+	@$(STAMP) $$@ build/$(1)/route.stamp flow/scripts/finish.tcl $(6)
 
 build/$(1)/eco.stamp: FORCE | build/$(1)/finish.odb
 	@$(STAMP) $$@ build/$(1)/finish.stamp flow/$(1)/eco.tcl
@@ -101,7 +102,10 @@ TOP_SDC := $(wildcard constraints/*/bce_top.sdc constraints/bce_top/*.sdc constr
 TILE_VIEWS := $(addprefix build/bce_tile/views/,bce_tile.lef bce_tile_slow.lib bce_tile_typ.lib bce_tile_fast.lib)
 
 $(eval $(call level_rules,bce_tile,tile,$(TILE_RTL),$(TILE_SDC),))
-$(eval $(call level_rules,bce_top,top,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS)))
+$(eval $(call level_rules,bce_top,top,$(TOP_RTL),$(TOP_SDC),$(TILE_VIEWS),build/bce_tile/final.gds))
+
+# The tile's finishing stage streams its GDS
+build/bce_tile/final.gds: build/bce_tile/finish.odb
 
 # Tile abstract and timing views for the top
 build/bce_tile/views.stamp: FORCE | build/bce_tile/$(TILE_VIEW_STAGE).odb

@@ -76,7 +76,16 @@ set file [open $build_dir/klayout.lyt w]
 puts -nonewline $file $technology
 close $file
 
-# Stream out the layout
+# Stream out the layout. The kit's SRAM layout holds empty cells of its bit kit, which the
+# stream script counts as missing unless they match the kit's own GDS_ALLOW_EMPTY pattern,
+# read here from the platform's settings.
+set file [open $platform/config.mk]
+set platform_config [read $file]
+close $file
+if {![regexp -line {^\s*export\s+GDS_ALLOW_EMPTY\s*=\s*(\S+)\s*$} $platform_config match allow_empty]} {
+  error "finish: no GDS_ALLOW_EMPTY in $platform/config.mk"
+}
+set ::env(GDS_ALLOW_EMPTY) $allow_empty
 set gds_files [concat $platform/gds/sg13g2_stdcell.gds $macro_gds]
 exec klayout -zz -rd design_name=$design_top -rd in_def=$build_dir/final.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build_dir/final.gds \
