@@ -14,3 +14,12 @@ pictures:
 	  klayout -zz -r scripts/layout_picture.py -rd def=build/pictures/$$level.def \
 	    -rd lefs="$(PICTURE_LEFS)" -rd out=runs/$${level}_place.png -rd width=800 || exit 1; \
 	done
+
+.PHONY: pictures-final
+
+# Draw each level's final GDS
+pictures-final:
+	for level in bce_tile bce_top; do \
+	  klayout -zz -r scripts/layout_picture.py -rd gds=build/$$level/final.gds \
+	    -rd out=runs/$${level}_final.png -rd width=900 || exit 1; \
+	done

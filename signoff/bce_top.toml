@@ -24,6 +24,11 @@ lef = "build/bce_tile/views/bce_tile.lef"
 gds = "build/bce_tile/final.gds"
 lib = { slow = "build/bce_tile/views/bce_tile_slow.lib", typical = "build/bce_tile/views/bce_tile_typ.lib", fast = "build/bce_tile/views/bce_tile_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 63:60 of a stream beat are ignored (specification, section Ring and segments; interface, section Sample stream)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -39,6 +39,22 @@ for {set round 1} {$round <= 3} {incr round} {
 lassign [violation_nets $route_report] violations names
 puts "finish: $violations router violations left"
 
+# Give a net that carries a port's name, but no longer reaches that port, a name of its own.
+# At the top, scan stitching continues each tile chain in the top's flops and moves the
+# scan_out port to a net of its own, so the tile's chain net keeps the port's name; the
+# Verilog writer then writes that net as the port, which so gets two drivers.
+set renamed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [[ord::get_db_block] findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    if {![$net rename "[$bterm getName]_inner"]} {
+      error "finish: could not rename net [$net getName]"
+    }
+    incr renamed
+  }
+}
+puts "finish: $renamed nets named after a port they do not reach renamed"
+
 # Fill the rows with filler only; decap cells break Metal1 spacing here
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
