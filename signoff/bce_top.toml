@@ -29,6 +29,30 @@ what = "unread_input"
 names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
 reason = "bits 63:60 of a stream beat are ignored (specification, section Ring and segments; interface, section Sample stream)"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request_level", "u_reg_cdc.ack_level"]
+reason = "the request and acknowledge levels of the register port's four-phase handshake, each through a two-flop synchronizer (specification, section Register crossing)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.stage1", "u_core_rst.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the core_clk reset synchronizer (specification, section Resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.capture_we", "u_reg_cdc.capture_addr", "u_reg_cdc.capture_wdata"]
+to = ["u_reg_cdc.core_we", "u_reg_cdc.core_addr", "u_reg_cdc.core_wdata"]
+reason = "the access is held in reg_clk capture registers while the request level is up and copied on the first core_clk edge at which the synchronized request is high (specification, section Register crossing)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.rdata_hold"]
+to = ["u_reg_cdc.reg_rdata"]
+reason = "read data is held in a core_clk register while the acknowledge level is up and taken on reg_clk after the acknowledge synchronizer (specification, section Register crossing)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
