@@ -243,7 +243,7 @@ clock-tree or earlier views and are not kept.
      - 718,738
      - top_clock_1.rst
    * - top-cts-1
-     - this landing
+     - 5ebadea
      - bce_top
      - clock tree
      - -2.541
@@ -255,9 +255,9 @@ clock-tree or earlier views and are not kept.
      - 845,648
      - top_clock_1.rst
    * - tile-finish-4
-     - this landing
+     - 5ebadea
      - bce_tile
-     - detailed route (1 short left at iteration 38 of 64 at this landing)
+     - detailed route (1 short from about iteration 20; stopped at iteration 46 of 64)
      - -0.037 (clock tree)
      - -
      - -
@@ -267,7 +267,7 @@ clock-tree or earlier views and are not kept.
      - -
      - tile_route_3.rst
    * - tile-signoff-3
-     - this landing
+     - 6239321
      - bce_tile
      - signoff --record (routed layout of tile-finish-2)
      - -0.218
@@ -278,3 +278,87 @@ clock-tree or earlier views and are not kept.
      - 19,454
      - 293,207
      - tile_route_2.rst
+   * - trial-top-6
+     - be62204 (trial)
+     - bce_top
+     - placement failed (DPL-0036, 40 cells)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_2.rst
+   * - trial-top-7
+     - be62204 (trial)
+     - bce_top
+     - global route (trial)
+     - -2.605 (clock tree)
+     - -305.0
+     - -
+     - 0
+     - -
+     - 34,472
+     - 859,269
+     - top_route_2.rst
+   * - trial-top-8
+     - 5ebadea (trial)
+     - bce_top
+     - global route (trial)
+     - -2.541 (clock tree)
+     - -251.0
+     - -
+     - 5,607 in 4,495 gcells
+     - -
+     - 33,661
+     - 845,648
+     - top_route_2.rst
+   * - tile-finish-5
+     - 28a832b
+     - bce_tile
+     - finish (routed, GDS)
+     - -1.077
+     - -5.12
+     - -
+     - -
+     - 3 shorts
+     - 19,563
+     - 294,709
+     - tile_route_4.rst
+   * - top-place-7
+     - 814d7e4
+     - bce_top
+     - place (tile views from its clock-tree stage)
+     - -1.017
+     - -5.21
+     - -
+     - -
+     - -
+     - 30,161
+     - 719,157
+     - top_route_3.rst
+   * - top-cts-2
+     - 814d7e4
+     - bce_top
+     - clock tree
+     - -2.605
+     - -305.0
+     - -
+     - -
+     - -
+     - 34,472
+     - 859,269
+     - top_route_3.rst
+   * - top-finish-1
+     - 0b46c3c
+     - bce_top
+     - finish (routed, GDS)
+     - -3.054
+     - -338.2
+     - -
+     - 0
+     - 0
+     - 36,111
+     - 884,794
+     - top_route_3.rst

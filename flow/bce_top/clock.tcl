@@ -69,6 +69,57 @@ foreach inst $gates {
   $inst setPlacementStatus PLACED
 }
 
+# Split every tree buffer that drives more than eight sinks. The tree builder gives the
+# gated clock of a bank of 16 or 32 registers a single buffer for all of them, past the
+# kit's fanout limit of 8 (13 nets in top-cts-2, up to 32 sinks, reported by sign-off's
+# electrical check). Each group of at most eight sinks, taken in order of x, gets a buffer
+# of its own at its centre; on the database of top-cts-2 this added 32 buffers, left no
+# fanout violation and moved no cell more than 19 um in legalization.
+proc split_clock_fanout {limit cell} {
+  set block [ord::get_db_block]
+  set split 0
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    set net_name [$net getName]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {![llength $group]} continue
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach load $group {
+        lassign $load x y name
+        lappend pins [get_pins $name]
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $group]
+      set location [list [expr {$sx / $n / 1000.0}] [expr {$sy / $n / 1000.0}]]
+      insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins -location $location \
+        -buffer_name clksplit_$added -net_name clksplit_net_$added
+      incr added
+    }
+    incr split
+  }
+  puts "clock: split $split clock nets of more than $limit sinks with $added buffers"
+}
+split_clock_fanout 8 sg13g2_buf_8
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
