@@ -362,3 +362,51 @@ clock-tree or earlier views and are not kept.
      - 36,111
      - 884,794
      - top_route_3.rst
+   * - tile-signoff-4
+     - 28a832b
+     - bce_tile
+     - signoff run (routed layout of tile-finish-5)
+     - -1.077
+     - -5.12
+     - +0.034
+     - -
+     - 1 short
+     - 19,563
+     - 294,709
+     - tile_route_4.rst
+   * - tile-signoff-5
+     - d32513a
+     - bce_tile
+     - signoff --record (same layout)
+     - -1.077
+     - -5.12
+     - +0.034
+     - -
+     - 1 short
+     - 19,563
+     - 294,709
+     - tile_route_4.rst
+   * - top-signoff-1
+     - 0b46c3c
+     - bce_top
+     - signoff run, stopped after the structure check (top-finish-1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 36,111
+     - 884,794
+     - top_route_3.rst
+   * - top-signoff-2
+     - 0b46c3c
+     - bce_top
+     - signoff run (top-finish-1, streamed again)
+     - -3.054
+     - -338.7
+     - -0.262
+     - -
+     - 0
+     - 36,111
+     - 884,794
+     - top_route_3.rst
