@@ -101,7 +101,7 @@ check has not been run on this design yet.
        Metal5 straps.
      - Tile ``signoff run`` grid and ir checks. CI unconnected-supply check
        in ``make tile-place``
-     - passed (grid, and ir at 0.073% in the tile's first full run; the
+     - passed (grid, and ir at 0.067% in ``tile-signoff-4``; the
        placement stage stops on a grid with its Metal4 straps removed)
    * - 8
      - With no full-adder cell and scan flops of 63.5 um\ :sup:`2`, a tile
@@ -133,9 +133,10 @@ check has not been run on this design yet.
        register accesses and traffic). Scan shift simulation
        ``scripts/scan_shift.sh`` through every chain, with ``test_mode`` and
        ``scan_en`` held at 1 after a reset pulse on the pins
-     - passed (bench; scan shift on the routed tile's 4 chains, and on all
-       24 chains of the placed top simulated with the routed tile's netlist
-       in its four instances)
+     - passed (bench; scan shift on the 4 chains of the routed tile
+       ``tile-finish-5``, and on all 24 chains of the routed top
+       ``top-finish-2`` simulated with that tile's netlist in its four
+       instances)
 
 The review found no fault in the mode names, clock periods, uncertainty or
 port budgets, in the SRAM read budget with capture registers at the pins, in

@@ -410,3 +410,51 @@ clock-tree or earlier views and are not kept.
      - 36,111
      - 884,794
      - top_route_3.rst
+   * - top-place-8
+     - d32513a
+     - bce_top
+     - place (finished tile views)
+     - -1.012
+     - -5.19
+     - -
+     - -
+     - -
+     - 30,206
+     - 720,339
+     - top_route_3.rst
+   * - top-cts-3
+     - d32513a
+     - bce_top
+     - clock tree
+     - -1.921
+     - -187.0
+     - -
+     - -
+     - -
+     - 33,780
+     - 870,961
+     - top_route_3.rst
+   * - top-finish-2
+     - d32513a
+     - bce_top
+     - finish (routed, GDS)
+     - -7.497
+     - -611.9
+     - -
+     - 0
+     - 0
+     - 37,608
+     - 929,102
+     - top_route_3.rst
+   * - top-signoff-3
+     - 3287df8
+     - bce_top
+     - signoff --record (top-finish-2)
+     - -7.497
+     - -609.9
+     - -0.987
+     - -
+     - 0
+     - 37,608
+     - 929,102
+     - top_route_3.rst

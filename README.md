@@ -10,48 +10,53 @@ built in two levels: the correlator tile `bce_tile`, hardened once and placed
 four times, and the top `bce_top` with the rest of the logic and six 512x64
 SRAMs.
 
-![Placed bce_top: feeder and statistics SRAMs along the north and south edges, the four tiles around the center column, ingress strip west, hit FIFO and register port east](runs/bce_top_place.png)
+![Routed bce_top: feeder and statistics SRAMs along the north and south edges, the four tiles around the center column, ingress strip west, hit FIFO and register port east](runs/bce_top_final.png)
 
-The picture is the placed top of run `top-place-6` (drawn by `make pictures`);
-`runs/bce_tile_place.png` shows the placed tile.
+The picture is the routed top of run `top-finish-2`, drawn from its GDS by
+`make pictures-final`; `runs/bce_tile_final.png` shows the routed tile of
+`tile-finish-5`, and `runs/bce_top_place.png` and `runs/bce_tile_place.png`
+the placed levels of earlier runs (`make pictures`).
 
 ## Targets and results
 
 Figures come from the runs named in the table, listed in `runs/runs.rst` with
-their records. "Not run" means no run has produced the figure yet. No level is
-signed off. The RTL is frozen (specification, section RTL freeze) and both
-outlines are fixed. The tile's last complete layout is `tile-finish-2`, made
-with this RTL and the flow as it stood before commit fb1a0f7 (nominal
-capacitance, antenna repair on global routes only); its full `signoff run`
-is `tile-signoff-2`, repeated with `--record` as `tile-signoff-3`, which
-renewed `runs/signoff.csv`. The present flow's tile run, `tile-finish-4`, was still
-in detailed routing at this landing (one short left). The top is placed and
-has a clock tree, but is not routed, since global routing overflows over the
-east tiles (`runs/top_route_1.rst`).
+their records. No level is signed off. The RTL is frozen (specification,
+section RTL freeze) and both outlines are fixed. Both levels now have a
+routed database, a GDS and a full `signoff run`:
+
+- The tile: `tile-finish-5`, routed by the flow of commit 28a832b, signed
+  off as `tile-signoff-4` and again with `--record` as `tile-signoff-5`
+  (24 checks passed; routing and LVS open for one Metal2 short, setup open
+  at -1.077 ns; `runs/tile_route_4.rst`).
+- The top: `top-finish-2`, placed on the finished tile's views and routed
+  at commit d32513a with no router violation, signed off at 3287df8 as
+  `top-signoff-3` (24 checks passed; DRC, LVS, slack, clocks and electrical failed and levels is open, every miss listed in the pending list; `runs/top_route_3.rst`).
 
 | Target (specification) | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Setup with `signoff`, bce_tile, func, slow / typical / fast | 0 | -0.218 / +1.340 / +2.064 ns (pending) | tile-signoff-2 | c907625 |
-| Hold with `signoff`, bce_tile, slow / fast | 0 | +0.204 / +0.048 ns | tile-signoff-2 | c907625 |
-| Setup at the slow corner, bce_top, placed (capacitance at 1.12; tile views from its clock-tree stage) | WNS no worse than -0.43 ns | -0.013 ns (TNS -0.022 ns) | top-place-6 | 0063184 |
-| Setup at the slow corner, bce_top, after the clock tree (tile views from its clock-tree stage) | 0 | -2.541 ns (TNS -251.0 ns), statistics read-modify-write path | top-cts-1 | this landing |
-| Setup and hold with `signoff`, bce_top | 0 | not run (top not routed) | | |
-| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | tile-signoff-2 (bench) | c907625 |
-| Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same | c907625 |
+| Setup with `signoff`, bce_tile, func, slow / typical / fast | 0 | -1.077 / +1.471 / +2.125 ns (pending) | tile-signoff-4 | 28a832b |
+| Hold with `signoff`, bce_tile, slow / typical / fast | 0 | +0.174 / +0.087 / +0.034 ns | tile-signoff-4 | 28a832b |
+| Setup with `signoff`, bce_top, func, slow / typical / fast | 0 | -7.497 / -1.241 / +1.266 ns (pending): the statistics update | top-signoff-3 | d32513a |
+| Hold with `signoff`, bce_top, func, slow / typical / fast | 0 | -1.186 / -0.953 / -0.987 ns, and removal -2.200 / -1.503 / -1.034 ns (pending): gated subtrees clocked late | top-signoff-3 | d32513a |
+| Flat timing across the hierarchy, func, slow setup / fast hold | 0 | -7.660 ns setup at slow, -1.092 ns hold at fast; fails (own check, pending) | `scripts/flat_sta.sh` on top-finish-2 | d32513a |
+| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | tile-signoff-4 (bench) | 28a832b |
+| Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same | 28a832b |
 | Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | `tests/unit/latency/run.sh` | c907625 |
-| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | tile-finish-3 (floorplan) | fb1a0f7 |
-| Starting utilization, top | 48%, 1.25:1 | 48.0% (outline fixed: core 2,993.76 x 2,396.52 um) | top-place-6 | 0063184 |
-| Cells, bce_tile (routed) | ceiling 30,000 | 19,454 routed (20,464 after synthesis) | tile-finish-2 | c907625 |
-| Cells, bce_top's own | ceiling 34,000 | 30,154 placed, 33,661 after the clock tree | top-place-6, top-cts-1 | 0063184 |
-| Placed cells in all, four tiles and the top | about 77,000 | 107,970 (4 x 19,454 + 30,154) at T = 3, the lowest accepted T | tile-finish-2, top-place-6 | 0063184 |
-| Static IR drop, bce_tile | 1.5% | 0.063% | tile-signoff-2 | c907625 |
-| Static IR drop, bce_top and the sum | 1.5%, 3% in all | not run (top not routed) | | |
-| DRC and LVS, bce_tile | no marker | DRC 0 markers (density not checked), LVS passed | tile-signoff-2 | c907625 |
-| Antenna, bce_tile | none | 6 nets over the ratio of 200, worst 253.63 (pending) | tile-signoff-2 | c907625 |
-| Idle standard-cell power | at most 15% of full load | not run on the routed top; 2.86% on the placed top of `top-place-5` with the tile of `tile-finish-2` (no clock tree, estimated parasitics, development only) | `scripts/idle_power.sh` | 4c0d32a |
-| Coverage, lines and branches | 90% | bce_tile 100%, 100%; bce_top 98.5%, 95.6% | tile-signoff-2; `make ci` | c907625, 6239321 |
+| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um); 63.8% with the finished layout's cells | tile-finish-5 (`make utilization-stages`) | 28a832b |
+| Starting utilization, top | 48%, 1.25:1 | 48.0% (outline fixed: core 2,993.76 x 2,396.52 um); 51.8% with the finished layout's cells | top-finish-2 | d32513a |
+| Cells, bce_tile (routed) | ceiling 30,000 | 19,563 (20,464 after synthesis) | tile-finish-5 | 28a832b |
+| Cells, bce_top's own (routed) | ceiling 34,000 | 37,608 by the flow's count, over the ceiling (1,481 hold buffers and 739 antenna diodes among them); 30,206 placed; `signoff`'s size check, which leaves buffers and ties aside, counts 23,191 and passes | top-finish-2 | d32513a |
+| Placed cells in all, four tiles and the top | about 77,000 | 115,860 (4 x 19,563 + 37,608) at T = 3, the lowest accepted T | tile-finish-5, top-finish-2 | d32513a |
+| Static IR drop, bce_tile | 1.5% | 0.067% | tile-signoff-4 | 28a832b |
+| Static IR drop, bce_top and the sum over the levels | 1.5%, 3% in all | VDD 0.150%, VSS 0.166% at the top; summed with the tile 1.18% (VDD) and 1.11% (VSS) by the project's own check | top-signoff-3; `scripts/ir_sum.sh` | d32513a |
+| DRC and LVS, bce_tile | no marker | DRC 0 markers (density not checked); LVS fails on the one Metal2 short (pending) | tile-signoff-4 | 28a832b |
+| DRC and LVS, bce_top | no marker | DRC 3,374 M4.b markers, a Metal4 notch in each of the core grid's via stacks (density not checked; pending); LVS finds no open and no short but ends in an error, since the tile is not signed off (pending) | top-signoff-3 | d32513a |
+| Antenna, bce_tile and bce_top | none | none in `signoff`'s check on either level; the tile's inputs are not checked at the top, for want of antenna figures in its abstract | tile-signoff-4, top-signoff-3 | 28a832b, d32513a |
+| Idle standard-cell power | at most 15% of full load | 13.03% (idle 9.56 mW against full load 73.32 mW, both levels' standard cells with extracted parasitics) | `scripts/idle_power.sh` on top-finish-2 | d32513a |
+| Full-load power | none set | bce_tile 10.33 mW; bce_top 72.27 mW (each tile counted with its own run's 10.33 mW) | tile-signoff-4, top-signoff-3 | |
+| Coverage, lines and branches | 90% | bce_tile 100%, 100%; bce_top 98.5%, 95.6% | tile-signoff-4; `make ci` | 28a832b, 6239321 |
 | Mutants, bce_top | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `make ci` | 6239321 |
-| Mutants, bce_tile | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | tile-signoff-2 | c907625 |
+| Mutants, bce_tile | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | tile-signoff-4 | 28a832b |
 
 ## Closed and open
 
@@ -65,41 +70,43 @@ Closed:
   from then on.
 - Scan: every flop a scan flop; the tile's four chains of 379 and 380
   flops, and at the top 23 `core_clk` chains of 574 to 575 flops (each tile
-  chain continued in top flops) and one `reg_clk` chain of 87.
-- The tile routed to GDS (`tile-finish-2`) with its clock gates at the
-  clock pin and no router violation, its timing views written one corner a
-  session without the port driver, and a full `signoff run`
-  (`tile-signoff-2`: 25 checks passed; antenna and slack pending; record
-  failed because the figures moved after the RTL change,
-  `runs/tile_route_2.rst`).
-- The project's own checks are written and each was seen to fail on a bad
-  input: scan shift through every chain (`scripts/scan_shift.sh`), the
-  four-state reset simulation (`scripts/four_state.sh`), flat timing
-  across the hierarchy (`scripts/flat_sta.sh`), idle against full-load power
-  (`scripts/idle_power.sh`), the IR drop summed over the levels
-  (`scripts/ir_sum.sh`) and the TopMetal2 check (`scripts/topmetal2.py`).
-  `make signoff` runs them after `signoff run` on both levels.
+  chain continued in top flops) and one `reg_clk` chain of 87. Scan shift
+  passes through every chain of the routed tile and of the routed top with
+  the tile's netlist in its four instances (`tile-finish-5`, `top-finish-2`).
+- Both levels routed to GDS with a full `signoff run` each (above). The
+  tile's clock gates sit at its clock pin, and its timing views are written
+  one corner a session without the port driver. The top routes with no
+  router violation since the rows in the tile channels were cut
+  (`runs/top_route_2.rst`).
+- The project's own checks, each seen to fail once on a bad input, run on
+  the routed levels: scan shift, the four-state reset simulation, flat
+  timing across the hierarchy, idle against full-load power, the IR drop
+  summed over the levels and the TopMetal2 check (`make signoff` runs them
+  after `signoff run` on both levels). Their figures on `top-finish-2` are
+  in the table; flat timing fails with the top's own timing misses.
 
-Open:
+Open (every miss is in `signoff/pending` with its figure):
 
-- The tile misses sign-off setup by 0.218 ns on 3 endpoints (active
-  template bank to the group sums) and has 6 antenna nets on its last
-  complete layout (`tile-signoff-2`, `signoff/pending`). The flow changes
-  that answer both (capacitance scaled as sign-off's, antenna repair after
-  detailed routing, sizing alone on global routes) have not yet given a
-  routed tile: `tile-finish-3` stopped in routing and `tile-finish-4` was in
-  detailed routing at this landing (`runs/tile_route_3.rst`). So no tile
-  layout of this landing's scripts exists yet, and the tile's views and
-  sign-off figures above come from the earlier flow.
-- Top routing: global routing of the top ends with 5,018 overflowing gcells,
-  all over the two east tiles, where the register block and the statistics
-  unit reach the center column (`runs/top_route_1.rst`). So there is no
-  routed top, GDS or `signoff run` of the top, and the project checks that
-  read the final top netlist (four-state, scan shift of the top, flat
-  timing, idle power, IR sum) have not run on it.
-- Top timing after the clock tree: -2.541 ns on the statistics
-  read-modify-write path, and 1,165 hold buffers for the skew between gated
-  subtrees (`runs/top_clock_1.rst`).
+- Tile setup: -1.077 ns on 9 endpoints. The template bank's output nets
+  are detoured round the crowded pin edge, where Metal3 is the tile's only
+  horizontal layer (`runs/tile_route_4.rst`). One Metal2 short beside the
+  pin edge survives three rounds of routing its two nets again, and fails
+  the routing and LVS checks.
+- Top timing: setup -7.497 ns on the statistics update, which joins two
+  SRAMs 2 mm apart, and hold and removal misses in `u_hold` from gated
+  subtrees whose clock gates drive their roots over long wires; sign-off's
+  clock checks (slew up to 1.1 ns, skew at the ports) fail for the same
+  reason (`runs/top_route_3.rst`). The top's cells (37,608) pass the
+  ceiling of 34,000, 1,481 of them hold buffers and 739 antenna diodes.
+- Top electrical: capacitance and slew over the limits on long nets such as
+  the window bus to the tiles (`top-signoff-3`).
+- Top DRC: 3,374 M4.b (Metal4 space or notch) markers. The core grid stacks vias from each TopMetal1 strap straight down to the 0.44 um Metal1 rails, and the stack leaves a notch on Metal4 (read at one marker; the tile, with its Metal4 straps, has none). Intermediate straps or other via rules in the grid have not been tried.
+- The top's LVS cannot pass until the tile is signed off (`signoff` wants a
+  clean tile first), and the top's `levels` check fails while the tile is
+  open.
+- The tile abstract carries no antenna figures, so antennas on the nets into
+  the tiles are not checked at the top; diodes beside the tile's inputs, as
+  the kit's notes advise, have not been added.
 - Mutant survivors that no test at the ports reaches are listed with their
   reasons in the mutant reports: the tile's root-gate enable (power only) and
   in the top a forwarding flag and a ring-writer stage flag whose reset values
@@ -141,7 +148,7 @@ in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in
 | `make scan-shift`, `make scan-shift-top`, `make four-state` | Scan shift through every chain of the routed tile, and of the routed top with the tile's netlist in each instance; four-state reset simulation of the routed top |
 | `make flat-sta`, `make idle-power`, `make ir-sum`, `make topmetal2` | Flat timing across the hierarchy at every corner and mode, idle against full-load power, IR drop summed over the levels, no shape on TopMetal2 |
 | `make utilization`, `make check-floorplan` | Utilizations as the specification defines them; placed design and flow settings against the floorplan and scan targets |
-| `make pictures` | Placed layout pictures of both levels into `runs/` |
+| `make pictures`, `make pictures-final` | Placed layout pictures of both levels, and pictures of their final GDS, into `runs/` |
 
 `build/` is a link to a folder outside the checkout, so every run starts from
 committed files. Runs in `runs/runs.rst` used `THREADS` as given there.
