@@ -76,6 +76,26 @@ foreach pin $pins {
 }
 puts "floorplan: [llength $pins] pins over [format %.1f [expr {$previous - $first}]] um of the [format %.1f $die_height] um east edge"
 
+# Hold global placement's cell density down in a box at the north end of the pin span,
+# where the taps' input registers, their hold delay cells and the correlators' logic meet.
+# In tile-finish-6 a 50 x 65 um box there held more cell area than its own after the hold
+# and routing repairs, every router violation lay in it, and the ECO stage's routing could
+# not pass it. The blockage is soft, so that legalization and the later repairs may still
+# put cells there: without setSoft the placer left the box empty (trial tile-s9-a).
+if {[info exists pin_corner_blockage]} {
+  lassign $pin_corner_blockage depth below above density
+  set core [$block getCoreArea]
+  set x0 [expr {[$core xMax] / double($microns) - $depth}]
+  set y0 [expr {$previous - $below}]
+  set x1 [expr {[$core xMax] / double($microns)}]
+  set y1 [expr {min([$core yMax] / double($microns), $previous + $above)}]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $microns)}] [expr {round($y0 * $microns)}] \
+    [expr {round($x1 * $microns)}] [expr {round($y1 * $microns)}]]
+  $blockage setMaxDensity $density
+  $blockage setSoft
+  puts "floorplan: cells held to $density% in ([format %.1f $x0], [format %.1f $y0]) - ([format %.1f $x1], [format %.1f $y1]) um"
+}
+
 # Connect the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

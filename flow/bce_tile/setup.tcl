@@ -44,6 +44,13 @@ set pin_span 0.70
 # routing ended with 276 overflowing gcells along it (trial tile-s8-diodes); the abstract
 # carries each input's gate area instead, so that the top's antenna repair protects them.
 
+# Soft partial placement blockage at the north end of the pin span: {depth below above
+# density}, from the core's east edge, from 20 um below the last pin to 70 um above it, at
+# 40% density. At placement it held the box's 20 um squares to 16 to 96% of their area,
+# against 37 to 101% without it, and routing then ended with no violation in 18 minutes,
+# against 26 violations after 2 h 19 min (trial tile-s9-b against tile-finish-6).
+set pin_corner_blockage {80 20 70 40}
+
 # Grid: Metal1 rails, vertical Metal4 straps, horizontal Metal5 straps as supply pins
 set supply_pin_layer Metal5
 set strap_m4_pitch_um 100.0

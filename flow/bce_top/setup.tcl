@@ -104,6 +104,14 @@ set hold_margin_ns 0.05
 # and the buffering on the global routes the long nets.
 set route_setup_margin_ns 0.3
 
+# The ECO stage's repair reads wire capacitance at twice the kit's figures. On the routed top
+# of trial top-d, 8 pins stayed over their capacitance limit after the ECO's repair: nets of
+# 774 to 1,394 um that extraction gave 0.38 fF/um at the slow corner, against the kit's
+# 0.18 fF/um on Metal3 by which the repair sized their buffering (_40688_: 810 um, 355 fF
+# against its 300 fF limit). Bounding every net to 500 um instead buffered 2,315 nets with
+# 4,795 buffers on the global routes (trial top-e).
+set eco_wire_capacitance_factor 2.0
+
 # Layout files
 set macro_gds [list $platform/gds/$sram.gds build/bce_tile/final.gds]
 

@@ -46,9 +46,24 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew, capacitance, setup and hold on the extracted wires, with buffering
+# Repair slew, capacitance, setup and hold on the extracted wires, with buffering.
+# repair_design finds the violations on the extracted wires, but sizes its buffering by the
+# kit's wire figures. Where a level measured its long nets above those figures, it gives the
+# ratio (eco_wire_capacitance_factor), and the repair reads wire capacitance that much higher
+# while it runs; the extracted wires keep their own values throughout.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {[info exists eco_wire_capacitance_factor]} {
+  set scale $capacitance_scale
+  dict for {corner value} $scale {
+    dict set capacitance_scale $corner [expr {$value * $eco_wire_capacitance_factor}]
+  }
+  set_parasitics_model
+  repair_design -slew_margin 10 -cap_margin 10
+  set capacitance_scale $scale
+  set_parasitics_model
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ns
 
