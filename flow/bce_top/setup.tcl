@@ -112,6 +112,13 @@ set route_setup_margin_ns 0.3
 # 4,795 buffers on the global routes (trial top-e).
 set eco_wire_capacitance_factor 2.0
 
+# No one-drive buffer in the top's repairs. Its 300 fF limit left no headroom on the window
+# bus's fan-out trees, whose nets of about 1 mm the repairs judged by the kit's wire figures:
+# in trial top-f, after the ECO stage's repair at twice those figures, the three pins left
+# over their limit were all sg13g2_buf_1 fan-out buffers on u_window.held nets (up to
+# 320 fF at slow). sg13g2_buf_2 takes 600 fF.
+set repair_dont_use {sg13g2_buf_1}
+
 # Layout files
 set macro_gds [list $platform/gds/$sram.gds build/bce_tile/final.gds]
 

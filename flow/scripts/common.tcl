@@ -146,9 +146,14 @@ proc set_layers {} {
 }
 
 # Cells that repair and the tree must not add: clock gates and latches (only the RTL's
-# wrappers place them), the platform's barred flop, fill, decap and antenna cells
+# wrappers place them), the platform's barred flop, fill, decap and antenna cells, and those
+# that a level's setup bars from its repairs (repair_dont_use)
 proc set_flow_dont_use {} {
+  global repair_dont_use
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl?r* sg13g2_dlh* sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+  if {[info exists repair_dont_use]} {
+    set_dont_use $repair_dont_use
+  }
 }
 
 # Open the previous stage's database with timing
