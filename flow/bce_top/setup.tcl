@@ -160,6 +160,12 @@ if {[info commands repair_timing] ne "" && [info commands repair_timing_stock] e
     if {"-setup" ni $args} {
       return
     }
+    # Not while global routing is open for incremental updates, as in the route and ECO
+    # stages: remove_buffers stopped the route stage there with signal 11 in
+    # GlobalRouter::removeNet (top-finish-3, four chained buffers)
+    if {[file tail [info script]] in {route.tcl eco.tcl}} {
+      return
+    }
     set chained [rebuffer_chains 4]
     if {[llength $chained] == 0} {
       return
