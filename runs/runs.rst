@@ -662,3 +662,99 @@ clock-tree or earlier views and are not kept.
      - 36,458
      - 873,420
      - top_route_4.rst
+   * - tile-s9-a
+     - branch of 0070102
+     - bce_tile
+     - route (stopped, GRT-0232)
+     - +0.030 (place)
+     - -
+     - -
+     - congestion too high
+     - -
+     - -
+     - -
+     - tile_route_6.rst
+   * - tile-s9-b
+     - branch of 0070102
+     - bce_tile
+     - views (make on a branch)
+     - +0.109
+     - 0
+     - +0.035 (eco, flow)
+     - 0
+     - 0
+     - 19,608
+     - 295,080
+     - tile_route_6.rst
+   * - tile-finish-7
+     - 3a0b1eb
+     - bce_tile
+     - views
+     - +0.109
+     - 0
+     - +0.035 (eco, flow)
+     - 0
+     - 0
+     - 19,608
+     - 295,080
+     - tile_route_6.rst
+   * - top-e
+     - branch of 0070102
+     - bce_top
+     - route (trial driver, stopped in the repair)
+     - -0.958 (global routes, after repair)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_5.rst
+   * - top-f
+     - 3a0b1eb
+     - bce_top
+     - finish (trial driver, from top-d's routed database)
+     - +0.021
+     - 0
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - -
+     - -
+     - top_route_5.rst
+   * - tile-finish-8
+     - 674e8bd
+     - bce_tile
+     - views
+     - +0.109
+     - 0
+     - +0.052 (sign-off)
+     - 0
+     - 0
+     - 19,608
+     - 295,080
+     - tile_route_6.rst
+   * - tile-signoff-6
+     - 674e8bd
+     - bce_tile
+     - signoff --record (tile-finish-8): SIGNOFF PASS
+     - +0.109
+     - 0
+     - +0.052
+     - -
+     - 0
+     - 19,608
+     - 295,080
+     - tile_route_6.rst
+   * - top-finish-3
+     - 674e8bd
+     - bce_top
+     - route (make in a second checkout, stopped by signal 11)
+     - +0.194 (place), -0.031 (cts)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_route_5.rst
