@@ -23,3 +23,11 @@ topmetal2:
 clock-table:
 	scripts/clock_table.sh build/bce_top/cts.odb placement
 	scripts/clock_table.sh build/bce_top/finish.odb spef
+
+# Cells of each level's final layout by kind, for the specification's cell count table
+cell-groups:
+	for level in bce_tile bce_top; do \
+	  LEVEL=$$level $(OPENROAD) -exit -no_init -threads 1 scripts/cell_groups.tcl 2>&1 | sed -n '/^cell_groups:/,$$p' \
+	    || exit 1; \
+	done
+.PHONY: cell-groups
