@@ -758,3 +758,27 @@ clock-tree or earlier views and are not kept.
      - -
      - -
      - top_route_5.rst
+   * - top-finish-4
+     - 085d61f
+     - bce_top
+     - finish (tile-finish-8 views)
+     - +0.208
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 36,859
+     - 893,904
+     - top_route_5.rst
+   * - top-signoff-4
+     - 085d61f
+     - bce_top
+     - signoff --record (top-finish-4): SIGNOFF PASS
+     - +0.208
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 36,859
+     - 893,904
+     - top_route_5.rst
