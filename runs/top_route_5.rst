@@ -235,7 +235,12 @@ target each, logs not kept):
        the view, against a tolerance of 25 ps; every other arc of both
        levels within tolerance
 
-Both failures are in the pending list. The flat path is one the tile's own
-run passes with 0.374 ns to spare, so the 0.385 ns between the two views of
-the same path inside ``u_tile0`` has not been explained; it was not
-investigated further in this run.
+Both failures are in the pending list. The failing flat path is one that the
+tile's own run passes with 0.374 ns to spare, and the flow's timing of the
+tile alone, on the same SPEF as the flat run (``final_slow.spef``), gives the
+same +0.374 ns. The clock arrivals agree once the common path's pessimism is
+removed (launch 0.066 ns after capture in the tile alone; 0.334 ns in the flat
+run, of which 0.268 ns is common-path pessimism). The difference is in the
+data path: 7.706 ns flat against 7.357 ns alone, with each cell 4 to 7%
+slower and some loads higher in the flat run (``fanout4026/X`` 0.103 against
+0.096 pF). The cause of that difference has not been found.
