@@ -9,7 +9,7 @@ one record per carrier and slot, which it also sends to the host DMA. It is
 built on IHP SG13G2 for a ``core_clk`` of 117.5 MHz (8.51 ns) and is hardened
 in two levels. The correlator tile ``bce_tile`` is hardened once and placed
 four times. The top ``bce_top`` holds the rest of the logic and six 512x64
-single-port SRAMs. The four tiles and the top place about 116,000 cells in
+single-port SRAMs. The four tiles and the top place about 115,000 cells in
 all (see Cell counts).
 
 The ports and registers are specified in the Obelisk-BCE interface. This
@@ -117,7 +117,8 @@ adds 33,760 cells.
 
 Every total is above 77,000, and each grows with T, so T = 3, the lowest
 value allowed, comes nearest to the requirement. These are synthesis counts
-before placement.
+before placement, made with the flow of that time. The built tile's counts are
+given in Cell counts.
 
 
 Pipeline
@@ -219,8 +220,9 @@ window register to the merged hit to 10 cycles, equal for every tile.
      - Measured by
    * - Window register to merged hit
      - 9 cycles on every tile
-     - Latency unit test (``tests/unit/latency/run.sh``), on the RTL of the
-       four tiles and the center at commit 86314eb
+     - Latency unit test (``make latency``, ``tests/unit/latency/run.sh``),
+       on the RTL of the four tiles and the center at commit a487ac4, with
+       the project checks on ``tile-finish-8`` and ``top-finish-4``
 
 The four tiles are copies of one hardened block, so the latency is equal by
 construction. The test drives one matching window through each tile in turn
@@ -1006,8 +1008,37 @@ tile outlines unchanged, on the fixed core of 2,993.76 x 2,396.52 um
      - 48.23%
 
 ``top-floorplan-1`` gives the cell area of ``top-place-5`` again, from
-which the outline was fixed. The placed and routed utilizations of the new
-RTL have not been measured yet.
+which the outline was fixed. The RTL built in ``top-finish-4`` has 7,465
+flops, and its floorplan stage starts at 674,612 um\ :sup:`2` of cells, 48.3%
+of the fixed core. ``make utilization-stages`` measures both levels of the
+final runs, computed as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Tile (``tile-finish-8``)
+     - Top (``top-finish-4``)
+     - Starting target
+   * - Floorplan
+     - 57.7%
+     - 48.3%
+     - 58% and 48%
+   * - Placed
+     - 60.4%
+     - 49.2%
+     -
+   * - Final layout
+     - 63.9%
+     - 51.3%
+     -
+
+The cell area grows at placement by repair buffers, and most of the rest
+comes at the clock-tree stage from the tree and the timing repair after it.
+By the stage reports of ``top-finish-4``, the top has 742,278 um\ :sup:`2`
+placed, 879,374 um\ :sup:`2` after the tree and 893,904 um\ :sup:`2` in the
+final layout.
 
 
 Cell counts
@@ -1020,7 +1051,7 @@ Units).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 34 28
+   :widths: 22 12 36 30
 
    * - Level
      - Estimate
@@ -1028,80 +1059,111 @@ Units).
      - Placed and routed
    * - Tile
      - 15,000
-     - 20,464 (``tile-finish-5``)
-     - 19,563 (``tile-finish-5``)
+     - 20,464, of which 18,091 without ABC's buffers and 1,518 flops
+       (``tile-finish-8``)
+     - 19,608 (``tile-finish-8``)
    * - Top's own cells
      - 17,000
-     - 36,942, of which 27,257 without ABC's buffers and 7,465 flops (flow
-       synthesis of the present RTL at commit 457c125, a trial)
-     - 37,608 (``top-finish-2``, on the RTL before the statistics change)
+     - 36,932, of which 27,247 without ABC's buffers and 7,465 flops
+       (``top-finish-4``)
+     - 36,859 (``top-finish-4``)
    * - Four tiles and the top
      - 77,000
-     -
-     - 4 x 19,563 + 37,608 = 115,860
+     - 4 x 20,464 + 36,932 = 118,788
+     - 4 x 19,608 + 36,859 = 115,291
 
-The routed cells fall into these groups, counted by cell and instance name
-in each run's database.
+The top's synthesis counts leave out the four tile and six SRAM instances,
+which the flow's synthesis report includes (36,942 and 27,257). Sign-off
+gives the same counts (``synth_cells`` 20,464 in ``tile-signoff-6`` and
+36,932 in ``top-signoff-4``).
+
+The locked sign-off limits plan 30,000 cells for the tile and 34,000 for the
+top's own, twice the estimates. The routed top has 36,859 cells by the
+flow's count, over that ceiling of 34,000. Sign-off's size check counts
+the synthesized netlist with buffers and tie cells set aside and allows 1.5
+times the plan. It passes on both levels, with 16,950 cells in the tile
+(``tile-signoff-6``) and 23,933 at the top (``top-signoff-4``).
+
+The routed cells fall into the groups below. The table is the output of
+``make cell-groups`` (``scripts/cell_groups.tcl``) on the two final layouts.
+The script sorts each cell by its library cell, and a buffer, inverter or
+delay cell further by the net that it drives and the name that the flow gave
+it. Fill and decap cells and the tile and SRAM instances are not counted.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Cells
-     - Tile (``tile-finish-5``)
-     - Top (``top-finish-2``)
+     - Tile (``tile-finish-8``)
+     - Top (``top-finish-4``)
    * - Scan flops
      - 1,518
-     - 7,223
+     - 7,465
    * - Clock gates
      - 3
-     - 93
+     - 166
+   * - Clock tree buffers, inverters and delay cells
+     - 366
+     - 4,157
+   * - Hold buffers
+     - 338
+     - 191
+   * - Port buffers
+     - 519
+     - 253
+   * - Buffers of timing and electrical repair
+     - 1,220
+     - 5,680
+   * - Other buffers and inverters
+     - 566
+     - 1,917
    * - Logic (XOR and XNOR among them)
      - 14,863 (4,375)
-     - 15,213 (945)
-   * - Other buffers and inverters
-     - 1,665
-     - 663
-   * - Buffers of timing and electrical repair
-     - 579
-     - 6,753
-   * - Clock tree buffers and delay cells
-     - 364
-     - 2,348
-   * - Hold buffers
-     - 340
-     - 4,152
+     - 15,647 (958)
    * - Tie cells and antenna diodes
-     - 231
-     - 1,163
+     - 215
+     - 1,383
    * - Total
-     - 19,563
-     - 37,608
+     - 19,608
+     - 36,859
 
 The counts differ from the estimates for these reasons:
 
 - Every flop is mapped to a flop with a reset pin, tied off where the RTL
-  has no reset, and a scan flop with reset replaces it (63.5 um\ :sup:`2`). The top's 7,223 scan flops in ``top-finish-2`` take
-  458,700 um\ :sup:`2`, about the whole area estimated for the top's own
-  cells (0.45 mm\ :sup:`2`).
+  has no reset, and a scan flop with reset replaces it (63.5 um\
+  :sup:`2`). The top's 7,465 scan flops take at least 474,000 um\ :sup:`2`,
+  more than the whole area estimated for the top's own cells
+  (0.45 mm\ :sup:`2`).
 - The kit has no full-adder cell, so the adder trees of the tile are built
   from XOR, XNOR and majority gates. The tile's area is close to its
-  estimate (294,709 um\ :sup:`2` in ``tile-finish-5`` against
+  estimate (295,080 um\ :sup:`2` in ``tile-finish-8`` against
   0.30 mm\ :sup:`2`), but its cells are smaller on average (15 um\
   :sup:`2` against 20 um\ :sup:`2`), so there are more of them.
 - ABC's speed script adds buffers in synthesis (2,373 in the tile, 9,685 at
-  the top), which the floorplan stage removes. Repair then buffers the
-  nets again for fanout, slew, capacitance and timing.
-- The clock trees and hold repair add 704 cells to the tile and 6,500 to
-  the top.
-- The tile's window bus of 384 tap bits reaches both adder trees of all
-  three correlators, and its fanout is buffered.
+  the top, in ``tile-finish-8`` and ``top-finish-4``), which the floorplan
+  stage removes. Repair then buffers the nets
+  again for fanout, slew, capacitance and timing, and the flow buffers the
+  ports.
+- The clock trees and hold repair add 704 cells to the tile and 4,348 to the
+  top. The top's tree is the distribution described in Clock trees, with
+  its trunk, region buffers and delay pads, and its 94 clock gates are
+  cloned to 166 where their registers spread.
+- In the tile, 442 of the 1,220 repair buffers drive the active template
+  bank's outputs, which steer the terms of every tap, 263 drive
+  ``scan_en`` and 188 the correlator sums. At the top, 1,309 of the 5,680
+  drive ``scan_en`` and 621 the window register's taps, which cross the
+  center column to all four tiles. These counts trace each repair buffer of
+  the final netlists of ``tile-finish-8`` and ``top-finish-4`` back to the
+  register or port that drives its net.
 
+The floorplan stage gathers the tie pins on shared tie cells (1,137 pins on
+143 cells in ``tile-finish-8``, 3,306 on 424 in ``top-finish-4``). With the removal of ABC's
+buffers, this is why the routed tile has fewer cells than its synthesis.
 Plain synthesis of the tile on the typical library gave 13,722 cells at
-T = 3, near the estimate (see Units). The top's own cells after synthesis
-grew from 30,283 (``top-floorplan-2``) to 36,942 on the present RTL, mostly
-in ABC's buffers (3,344 against 9,685). The run table holds no routed run
-of the present RTL yet.
+T = 3, near the estimate (see Units). The top's synthesis grew from 30,283
+cells in the flow's report (``top-floorplan-2``) to 36,942 in
+``top-finish-4``, mostly in ABC's buffers (3,344 against 9,685).
 
 
 Floorplan
@@ -1147,7 +1209,9 @@ Strips
 
 Between the SRAM rows, the two tile columns leave three regions for the
 top's cells: a strip along the west edge, the center column and a strip
-along the east edge. Each strip is sized from the cells that it held in run
+along the east edge. The top's flow setup sets the west strip to 100 um
+and the east strip to 596 um, and the center column takes the 924 um between
+the tile columns. Each strip is sized from the cells that it held in run
 ``top-finish-2``, in which both strips were 405 um wide. The west strip
 holds the ingress next to the stream pins. The east strip holds the output
 FIFO, the register block, the register crossing, the statistics sequencer
@@ -1173,9 +1237,9 @@ height less two SRAM heights and two halos, 2,396.52 - 2 x (191.3 + 10) =
      - Width
      - Height between the SRAM rows
      - Area
-     - Cells (``top-finish-2``)
+     - Cell budget
      - Share of the cells
-     - Local utilization
+     - Budgeted utilization
    * - West strip
      - 100 um
      - 1,993.9 um
@@ -1205,15 +1269,19 @@ height less two SRAM heights and two halos, 2,396.52 - 2 x (191.3 + 10) =
      - 100%
      - 22.3%
 
-The cell areas are those that the flow setup gives for each region. They
-add to 720,000 um\ :sup:`2` of the 929,102 um\ :sup:`2` that
-``top-finish-2`` placed. Counted by position with every cell, clock tree,
-hold and repair buffers included, that run's strips of 405, 810 and 405 um
-held 36,892, 485,831 and 359,955 um\ :sup:`2`, and the tile columns above
-and below the tiles 46,424 um\ :sup:`2`. The gaps of about 160 um between
-the SRAMs of a row also hold rows, which the table leaves out. The top is
-placed at a target density of 0.55, which leaves room to legalize the
-buffers of the clock tree and of hold repair beside the registers.
+The budgets are the cell areas that each region held in ``top-finish-2``,
+before the clock tree, hold and repair buffers, and they add to 720,000 um\
+:sup:`2`. In ``top-finish-4`` the top's own cells take 742,278 um\ :sup:`2`
+at placement and 893,904 um\ :sup:`2` in the final layout. The gaps of about
+160 um between the SRAMs of a row also hold rows, which the table leaves out.
+The top is placed at a target density of 0.55, which leaves room to legalize
+the buffers of the clock tree and of hold repair beside the registers.
+
+No project check measures the utilization of each region on its own. For the
+whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.2%
+placed and 51.3% in the final layout of ``top-finish-4``, counted with the
+SRAMs and the tile outlines (see RTL freeze). ``make check-floorplan-all``
+finds no cell inside a macro halo in that layout.
 
 Tiles
 -----
@@ -1222,7 +1290,8 @@ Tiles 0 and 1 sit in the west column (R0 north, MX south) and tiles 2 and 3
 in the east column (MY north, R180 south), so each copy faces the center
 column with its east edge. The channel between the two tiles of a column
 is plain routing, 40 um wide, and its rows are taken out, so no cell is
-placed there.
+placed there. ``make check-floorplan-all`` measures both channels of
+``top-finish-4`` at 40.3 um with no cell in them.
 
 All signal pins of the tile are on its east edge, on Metal3, at least two
 tracks (0.84 um) apart. The flow spreads them evenly over the middle 70% of
@@ -1235,6 +1304,21 @@ the template bank's paths read -1.320 ns on the global routes against
 -0.467 ns at 70%, from the same placement (trials ``tile-t90`` and
 ``tile-t70``).
 
+A soft partial placement blockage holds global placement to 40% density in
+a box at the north end of the pin span. The box reaches 80 um in from the
+core's east edge and runs from 20 um below the last pin to 70 um above it,
+(602.1, 564.6) to (682.1, 654.6) um. There the input registers of the window
+taps, the hold delay cells on their paths and the correlator logic meet.
+Without the box this corner was filled to 37 to 101% of its area in 20 um
+squares at placement, and the router left 26 violations there after 2 h 19
+min (``tile-finish-6``). With it the squares held 16 to 96% (trial
+``tile-s9-b``), and ``tile-finish-8`` routed with no violation in 18 minutes.
+The blockage must be soft. A blockage that is not soft also binds
+legalization, which moved every cell out of the box and crowded its edges,
+and global routing then stopped on congestion around it (trial
+``tile-s9-a``). Soft, it leaves the space to legalization, hold repair and
+the route stage's buffers.
+
 The tile's input and output registers sit at its pins, so inside the tile
 the window and metric paths are short. The port budgets of the tile give the
 top the larger share of the period, for the wire from the window register
@@ -1246,16 +1330,27 @@ register and 3.0 ns from its output register to the pin.
 Layout
 ------
 
-You can draw the picture again from the final GDS with ``make
-pictures-final``.
+You can draw both pictures again from the final GDS with ``make
+pictures-final``. Both layouts were built by make in the project's
+persistent build folder, and sign-off gives SIGNOFF PASS on each
+(``tile-signoff-6`` and ``top-signoff-4``). No ``make signoff`` from a clean
+checkout and no release run of sign-off have been made yet, so version 1.0
+is not released.
 
 .. figure:: ../runs/bce_top_final.png
    :width: 600px
    :alt: Routed top: feeder and statistics SRAMs along the north and south
          edges, the four tiles around the center column
 
-   The routed top. The picture in this revision is of trial ``top-d``,
-   with the strips of 100, 924 and 596 um.
+   The routed top of ``top-finish-4``, with the strips of 100, 924 and
+   596 um.
+
+.. figure:: ../runs/bce_tile_final.png
+   :width: 450px
+   :alt: Routed tile, square, with its pins along the east edge
+
+   The routed tile of ``tile-finish-8``, as placed for tile 0, with its pins
+   on the east edge.
 
 Statistics sequencer
 --------------------
@@ -1297,7 +1392,9 @@ other path between the sequencer and a datapath runs from register to
 register through no more than a few gates: the operation fields, the slot
 phase and the sweep address out to the macro, and the result register back
 to the output FIFO and the host record latch, selected by the macro bit of
-the key. Sign-off's setup check on the routed top is the test of these budgets.
+the key. Sign-off's setup check on the routed top is the test of these
+budgets, and ``top-signoff-4`` passes it with a worst setup slack of +0.208 ns
+at the slow corner over the whole top.
 
 Routing
 -------
@@ -1396,7 +1493,10 @@ In the tile, the root gate and the two template-bank gates are placed about
 30 um inside the clock pin, in the middle of the east edge. The tree below
 them is built by the tree builder, with clusters of at most eight sinks
 because the kit's fanout limit of eight binds the clock too, and with
-buffers of four and eight drives at most 100 um apart.
+buffers at most 100 um apart. The flow offers the builder buffers of four
+and eight drives and a root buffer of sixteen. The 366 tree cells of
+``tile-finish-8`` are 294 buffers of eight drives and 72 of sixteen, and
+none of four.
 
 At the top, the flow builds the ``core_clk`` distribution from the
 floorplan. The tiles block Metal1 to Metal4, and a net taken round a tile
@@ -1440,9 +1540,10 @@ region through a buffered tree of its own.
 
 Insertion delay is the mean clock arrival over a level's registers, and
 port skew is the largest distance of a port register's clock from that
-mean, in ``func`` mode. The tile's insertion delay includes its root gate.
+mean, in ``func`` mode. The spread is the latest register arrival less the
+earliest. The tile's insertion delay includes its root gate.
 
-.. list-table:: Tile, ``core_clk``
+.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-8``
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -1452,49 +1553,119 @@ mean, in ``func`` mode. The tile's insertion delay includes its root gate.
      - Fast
      - Run
    * - Insertion delay
-     - 1.477 ns
-     - 0.930 ns
-     - 0.622 ns
-     - ``tile-signoff-5``
-   * - Port skew
-     - 0.104 ns
-     - 0.066 ns
-     - 0.046 ns
-     - ``tile-signoff-5``
+     - 1.463 ns
+     - 0.922 ns
+     - 0.617 ns
+     - ``tile-signoff-6``
+   * - Port skew (limit 0.3 ns)
+     - 0.125 ns
+     - 0.079 ns
+     - 0.053 ns
+     - ``tile-signoff-6``
+   * - Clock pin slew (limit 150 ps)
+     -
+     - 51.2 ps
+     -
+     - ``tile-signoff-6``
 
-.. list-table:: Top
+``make clock-table`` measures the top's tree after the clock-tree stage, on
+placement's wire estimate, and on the final layout, on the flow's extracted
+parasitics. The figures below are from ``top-finish-4``. A tile's registers
+are counted at the tile's clock pin plus the insertion delay of its view,
+and an SRAM's lead is the mean arrival of the registers at its pins less
+that of its clock pin.
+
+.. list-table:: Top, ``make clock-table`` on ``top-finish-4``
    :header-rows: 1
-   :widths: 34 12 12 12 30
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - Tree, slow
+     - Tree, fast
+     - Routed, slow
+     - Routed, fast
+   * - ``core_clk`` insertion delay (7,378 registers)
+     - 3.506 ns
+     - 1.467 ns
+     - 3.468 ns
+     - 1.526 ns
+   * - ``core_clk`` spread
+     - 0.261 ns
+     - 0.109 ns
+     - 0.450 ns
+     - 0.181 ns
+   * - ``reg_clk`` insertion delay (87 registers)
+     - 0.737 ns
+     - 0.307 ns
+     - 0.760 ns
+     - 0.320 ns
+   * - ``reg_clk`` spread
+     - 0.088 ns
+     - 0.032 ns
+     - 0.140 ns
+     - 0.050 ns
+   * - Tile registers against the ``core_clk`` mean
+     - +0.069 to +0.082 ns
+     - +0.050 to +0.061 ns
+     - 0.000 to +0.009 ns
+     - -0.013 to -0.004 ns
+   * - SRAM lead
+     - 0.946 to 1.053 ns
+     - 0.376 to 0.443 ns
+     - 0.938 to 1.072 ns
+     - 0.410 to 0.493 ns
+   * - Worst clock pin slew (150 ps limit, no pin over)
+     - 122.1 ps
+     - 77.0 ps
+     - 71.2 ps
+     - 34.1 ps
+
+Sign-off measures the same layout on its own extraction, at all three
+corners:
+
+.. list-table:: Top, sign-off of ``top-finish-4`` (``top-signoff-4``)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
    * - Figure
      - Slow
      - Typical
      - Fast
-     - Run
+     - Limit
    * - ``core_clk`` insertion delay
-     - 3.771 ns
-     - 2.514 ns
-     - 1.784 ns
-     - ``top-signoff-3``
-   * - ``core_clk`` port skew
-     - 2.374 ns
-     - 1.828 ns
+     - 3.302 ns
+     - 2.115 ns
      - 1.453 ns
-     - ``top-signoff-3``
+     -
+   * - ``core_clk`` port skew, 552 port registers
+     - 0.198 ns
+     - 0.116 ns
+     - 0.068 ns
+     - 0.5 ns
    * - ``reg_clk`` insertion delay
-     - 1.051 ns
-     - 0.664 ns
-     - 0.438 ns
-     - ``top-signoff-3``
-   * - ``reg_clk`` port skew
-     - 0.030 ns
-     - 0.027 ns
-     - 0.023 ns
-     - ``top-signoff-3``
+     - 0.724 ns
+     - 0.459 ns
+     - 0.305 ns
+     -
+   * - ``reg_clk`` port skew, 86 port registers
+     - 0.067 ns
+     - 0.040 ns
+     - 0.026 ns
+     - 0.6 ns
+   * - Clock pin slew, 7,465 pins
+     -
+     - 47.7 ps
+     -
+     - 150 ps
 
-The top's figures were measured on the tree of ``top-finish-2``, built by
-the tree builder with the clock gates held beside their enable logic, which
-the distribution above replaces.
+Sign-off's mean arrivals at the top lie 0.17 ns below the clock table's at
+the slow corner and 0.07 ns below at the fast one. The two use different
+extractions, and the difference was not examined further. The routed SRAMs
+lead their registers by 0.94 to 1.07 ns at the slow corner, close to the
+1.0 ns that the tree is built for. Sign-off checks the clock pin slew only at
+the typical corner, and the clock table gives the slow and fast corners, so
+every corner of the top's final layout is measured against the 150 ps limit.
+The tile's clock pin slew is measured at the typical corner only.
 
 Scan
 ----
@@ -1518,9 +1689,11 @@ about 1,000 flops, and does not end on the first stage of a synchronizer.
 
 A tile chain holds 379 or 380 flops. The top shares its own ``core_clk``
 flops among the 23 ``core_clk`` chains so that every whole chain, tile part
-included, holds about 584 flops. That is 13,433 ``core_clk`` flops in all,
-6,072 in the four tiles and 7,361 in the top (its 7,448 flops in run
-``top-floorplan-2`` less the 87 of the ``reg_clk`` chain). The scan outputs
+included, holds about 585 flops. That is 13,450 ``core_clk`` flops in all,
+6,072 in the four tiles and 7,378 in the top (its 7,465 flops in
+``top-finish-4`` less the 87 of the ``reg_clk`` chain). ``make
+scan-shift-top`` shifts through every chain of ``top-finish-4`` and finds
+the 23 ``core_clk`` chains 584 to 586 flops long. The scan outputs
 are tied to 0 in the RTL, and the flow stitches the chains after global
 placement.
 
@@ -1618,25 +1791,28 @@ and adds the worst drops of the two levels on each rail. You run it with
      - Limit
      - Run
    * - Tile
-     - 0.067%
-     - 0.061%
+     - 0.051%
+     - 0.054%
      - 1.5%
-     - ``tile-signoff-5``
+     - ``tile-signoff-6``
    * - Top
-     - 0.150%
-     - 0.166%
+     - 0.092%
+     - 0.099%
      - 1.5%
-     - ``top-signoff-3``
+     - ``top-signoff-4``
    * - Tile and top, summed
-     - 1.18%
-     - 1.11%
+     - 0.951%
+     - 0.622%
      - 3%
-     - ``scripts/ir_sum.sh`` on ``top-finish-2`` with ``tile-finish-5``
+     - ``make ir-sum`` on ``top-finish-4`` with ``tile-finish-8``
 
 The sum is larger than the two sign-off figures because the script takes
 the slow corner's Liberty and 0.2 transitions a cycle on every data net. A
-tile then draws 18.40 mW, against sign-off's 10.33 mW, and the script finds
-0.292% (VDD) and 0.249% (VSS) in the tile and 0.883% and 0.858% at the top.
+tile then draws 18.40 mW, against sign-off's 10.27 mW, and the top's own
+cells 129.0 mW. The script finds 0.154% (VDD) and 0.227% (VSS) in the tile
+and 0.797% and 0.395% at the top. Sign-off's worst points at the top lie
+beside the clock root in the center column (1.10 mV on VDD, 1.18 mV on
+VSS).
 
 Idle power
 ----------
@@ -1647,8 +1823,8 @@ power (templates loaded, no samples, port quiet) to 15% of full load on the
 simulates the routed netlists of the top and the tile with the workload
 case of the testbench, and computes power from the two stretches of that
 run with extracted parasitics, at the typical corner, for the standard
-cells of both levels. The SRAMs are left out (0.294 mW at full load). You
-run it with ``make idle-power``.
+cells of both levels. The SRAMs are left out (0.293 mW at full load, an
+estimate from the kit's SRAM model). You run it with ``make idle-power``.
 
 .. list-table::
    :header-rows: 1
@@ -1658,22 +1834,24 @@ run it with ``make idle-power``.
      - Power
      - Run
    * - Full load, 14,913.7 to 169,541.5 ns of the workload
-     - 73.32 mW
-     - ``scripts/idle_power.sh`` on ``top-finish-2`` with ``tile-finish-5``
+     - 68.93 mW
+     - ``make idle-power`` on ``top-finish-4`` with ``tile-finish-8``
    * - Idle, 387,013.7 to 407,012.0 ns of the workload
-     - 9.56 mW
+     - 7.01 mW
      - same
    * - Idle against full load (limit 15%)
-     - 13.03%
+     - 10.18%
      - same
    * - Full load, tile, at sign-off
-     - 10.33 mW
-     - ``tile-signoff-5``
-   * - Full load, top with its four tiles, at sign-off
-     - 72.27 mW
-     - ``top-signoff-3``
+     - 10.27 mW
+     - ``tile-signoff-6``
+   * - Full load, top with its four tiles and the SRAMs, at sign-off
+     - 67.90 mW
+     - ``top-signoff-4``
 
-The idle figure rests on the clock gates (see Clock gates). While no window
+Sign-off's figure for the top counts each tile with the 10.27 mW of its own
+run and the SRAMs by the kit's model, so its SRAM part is an estimate. The
+idle figure rests on the clock gates (see Clock gates). While no window
 is in a tile, its root gate stops the pipeline clock, and the top's unit
 gates stop the banks whose units are idle.
 
