@@ -1153,9 +1153,10 @@ The counts differ from the estimates for these reasons:
   bank's outputs, which steer the terms of every tap, 263 drive
   ``scan_en`` and 188 the correlator sums. At the top, 1,309 of the 5,680
   drive ``scan_en`` and 621 the window register's taps, which cross the
-  center column to all four tiles. These counts trace each repair buffer of
-  the final netlists of ``tile-finish-8`` and ``top-finish-4`` back to the
-  register or port that drives its net.
+  center column to all four tiles. These counts come from one trace of
+  each repair buffer of the final netlists of ``tile-finish-8`` and
+  ``top-finish-4`` back to the register or port that drives its net; no
+  project check repeats that trace.
 
 The floorplan stage gathers the tie pins on shared tie cells (1,137 pins on
 143 cells in ``tile-finish-8``, 3,306 on 424 in ``top-finish-4``). With the removal of ABC's
