@@ -12,11 +12,16 @@ SRAMs line the north and south edges. The block runs on ``core_clk``
 and draws nothing on TopMetal2, which is left to the chip. What the ports
 and registers do is specified in the Obelisk-BCE interface.
 
-The block is not signed off yet. Each section keeps the figures that a
-layout or sign-off run measures in one table, with the run that made each
-figure, and the release run replaces those tables. Sizes, budgets and rules
-outside these tables are fixed by the specification and the constraints. The
-items that are still open are listed at the end.
+Both levels pass sign-off in their latest runs, ``tile-signoff-6`` on layout
+``tile-finish-8`` and ``top-signoff-4`` on layout ``top-finish-4``, each with
+the verdict SIGNOFF PASS. The block is still not signed off. These runs were
+made in the project's build folder, and no ``make signoff`` from a clean
+checkout and no release run have been made yet. Two of the project's own
+checks also fail on these layouts (see Open items). Each section keeps the
+figures that a layout, sign-off or check run measures in one table, with the
+run that made each figure, and the release run replaces those tables. Sizes,
+budgets and rules outside these tables are fixed by the specification and the
+constraints.
 
 
 Outline and pins
@@ -30,7 +35,7 @@ the channelizer, which the west budget treats as an adjacent neighbour. The
 east budget allows for a route across the die to the host DMA.
 
 The abstract ``bce_top.lef`` is a block macro. It obstructs Metal1 to Metal5
-over the outline from the south edge up to y = 2,404.71 um, above which the
+over the outline from the south edge up to y = 2,404.30 um, above which the
 block draws nothing, and gives the TopMetal1 supply straps as pins. The
 block draws nothing else on TopMetal1, so the abstract has no TopMetal1
 obstruction between the straps. Route over the block on TopMetal2. If your
@@ -40,7 +45,7 @@ them.
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 south edge, at least two routing tracks apart. The bits of a bus are not in
 bit order along the edge, so take the position of each bit from the
-abstract. Every output is driven by an ``sg13g2_buf_1`` inside the block
+abstract. Every output is driven by an ``sg13g2_buf_2`` inside the block
 and is timed into a load of 30 fF, and every input is timed from an
 ``sg13g2_buf_4``. An output that runs far on the chip needs a buffer of yours
 near the pin. The pins ``s_axis_tdata[63:60]`` lead to nothing inside the
@@ -57,12 +62,13 @@ Supplies, fill and density
 ==========================
 
 ``VDD`` and ``VSS`` are vertical TopMetal1 straps that run the height of the
-core, 2.2 um wide and 75.6 um apart for each net, with the two nets
+core, 2.4 um wide and 75.6 um apart for each net, with the two nets
 interleaved. Connect your TopMetal2 grid to every strap through TopVia2. The
 block's IR-drop figures assume an ideal supply at each of its TopMetal1 pin
 shapes, so the drop in your grid down to the straps comes on top of them.
 The specification shares the limit of 3% per rail between the levels, 1.5%
-for the tile and 1.5% for the top (section Routing and power).
+for the tile and 1.5% for the top (Obelisk-BCE specification, section IR
+drop).
 
 The block has no shape on TopMetal2. The TopMetal2 grid is yours, and with
 it the kit's TopMetal2 spacing rule TM2.bR, which binds power straps too.
@@ -81,26 +87,26 @@ over the block on every layer and check density with the block in place.
      - Value
      - Run
    * - Static IR drop of the top, VDD and VSS (limit 1.5%)
-     - 0.150% and 0.166%
-     - ``top-signoff-3``
+     - 0.092% and 0.099%
+     - ``top-signoff-4``
    * - Static IR drop of the tile, VDD and VSS (limit 1.5%)
-     - 0.067% and 0.061%
-     - ``tile-signoff-5``
+     - 0.051% and 0.054%
+     - ``tile-signoff-6``
    * - Static IR drop summed over the levels, VDD and VSS, slow corner,
        data nets at 0.2 transitions a cycle (limit 3%)
-     - 1.176% and 1.107%, with 133.00 mW in the top and 18.40 mW in each
+     - 0.951% and 0.622%, with 129.00 mW in the top and 18.40 mW in each
        tile
-     - ``scripts/ir_sum.sh`` on ``top-finish-2`` and ``tile-finish-5``
+     - ``make ir-sum`` on ``top-finish-4`` and ``tile-finish-8``
    * - Power at full load, 16-carrier workload, typical corner
-     - 72.27 mW: 30.94 mW in the top's own cells, 41.32 mW in the four
-       tiles, about 0.30 mW in the six SRAMs
-     - ``top-signoff-3``, tiles from ``tile-signoff-5``
+     - 67.90 mW: 26.54 mW in the top's own cells, 41.07 mW in the four
+       tiles (10.27 mW each), about 0.29 mW in the six SRAMs
+     - ``top-signoff-4``, tiles from ``tile-signoff-6``
    * - Idle standard-cell power against full load (limit 15%)
-     - 9.56 mW against 73.32 mW, 13.03%
-     - ``scripts/idle_power.sh`` on ``top-finish-2``
+     - 7.01 mW against 68.93 mW, 10.18%
+     - ``make idle-power`` on ``top-finish-4`` and ``tile-finish-8``
    * - Shapes on TopMetal2
      - none in either level's GDS
-     - ``scripts/topmetal2.py`` on ``top-finish-2`` and ``tile-finish-5``
+     - ``make topmetal2`` on ``top-finish-4`` and ``tile-finish-8``
 
 
 Clocks
@@ -137,8 +143,11 @@ derates on cells and wires.
 Every port budget counts from the clock at the block's registers, at the
 mean arrival of that clock's tree. Treat each clock pin as a sink with that
 insertion delay, so that your registers that talk to the block are clocked
-with the block's registers. The timing views of the block give the whole
-spread of each tree as the ``min_clock_tree_path`` and
+with the block's registers. In the hand-off SDC each port delay refers to
+one register clock pin near that mean (``-reference_pin``), which is
+``u_stats.fifo_entry[249]`` for ``core_clk`` and
+``u_reg_cdc.capture_wdata[24]`` for ``reg_clk``. The timing views of the
+block give the whole spread of each tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of its clock pin. Port skew is the largest
 distance of a port register's clock from the mean, and it eats into the
 budgets from the block's side.
@@ -152,6 +161,12 @@ registers that face them. The tiles are inside the block, so your tree sees
 only ``core_clk``. Every clock gate takes ``scan_en`` as its test enable, so
 all gated clocks run while you shift.
 
+The insertion delays and port skews below are sign-off's, midway between the
+early and late arrival. The earliest and latest register and the tile rows
+come from the top's clock table (``make clock-table``), which reads the late
+arrival, 5% derate included, with the flow's extracted parasitics at the
+slow and fast corners only.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 13 13 13 25
@@ -162,54 +177,72 @@ all gated clocks run while you shift.
      - Fast
      - Run
    * - ``core_clk`` insertion delay, mean over its registers
-     - 3.771 ns
-     - 2.514 ns
-     - 1.784 ns
-     - ``top-signoff-3``
-   * - ``core_clk`` insertion delay, earliest to latest register
-     - 2.502 to 7.374 ns
-     - 1.645 to 4.835 ns
-     - 1.162 to 3.353 ns
-     - views of ``top-finish-2``
-   * - ``core_clk`` port skew, ``func`` (sign-off's limit 0.5 ns)
-     - 2.374 ns
-     - 1.828 ns
+     - 3.302 ns
+     - 2.115 ns
      - 1.453 ns
-     - ``top-signoff-3``
+     - ``top-signoff-4``
+   * - ``core_clk`` late arrival, earliest to latest of the top's 7,378
+       registers
+     - 3.242 to 3.692 ns
+     - not measured
+     - 1.446 to 1.627 ns
+     - ``make clock-table`` on ``top-finish-4``
+   * - ``core_clk`` port skew, ``func`` (sign-off's limit 0.5 ns)
+     - 0.198 ns
+     - 0.116 ns
+     - 0.068 ns
+     - ``top-signoff-4``
+   * - ``core_clk`` port skew, ``shift`` (sign-off's limit 1.2 ns)
+     - 0.215 ns
+     - 0.128 ns
+     - 0.097 ns
+     - ``top-signoff-4``
    * - ``reg_clk`` insertion delay, mean over its registers
-     - 1.051 ns
-     - 0.664 ns
-     - 0.438 ns
-     - ``top-signoff-3``
-   * - ``reg_clk`` insertion delay, earliest to latest register
-     - 1.023 to 1.082 ns
-     - 0.646 to 0.691 ns
-     - 0.422 to 0.461 ns
-     - views of ``top-finish-2``
+     - 0.724 ns
+     - 0.459 ns
+     - 0.305 ns
+     - ``top-signoff-4``
+   * - ``reg_clk`` late arrival, earliest to latest of its 87 registers
+     - 0.690 to 0.830 ns
+     - not measured
+     - 0.293 to 0.343 ns
+     - ``make clock-table`` on ``top-finish-4``
    * - ``reg_clk`` port skew, ``func`` (sign-off's limit 0.6 ns)
-     - 0.030 ns
-     - 0.027 ns
-     - 0.023 ns
-     - ``top-signoff-3``
+     - 0.067 ns
+     - 0.040 ns
+     - 0.026 ns
+     - ``top-signoff-4``
    * - Input capacitance of ``core_clk`` and ``reg_clk``
-     - 120 fF, 80 fF
-     - 110 fF, 77 fF
-     - 100 fF, 74 fF
-     - views of ``top-finish-2``
+     - 18.5 fF, 20.1 fF
+     - 19.3 fF, 20.7 fF
+     - 20.4 fF, 21.6 fF
+     - views of ``top-finish-4``
    * - Tile insertion delay, root gate included, mean over its registers
-     - 1.477 ns
-     - 0.930 ns
-     - 0.622 ns
-     - ``tile-signoff-5``
+     - 1.463 ns
+     - 0.922 ns
+     - 0.617 ns
+     - ``tile-signoff-6``
    * - Tile port skew (sign-off's limit 0.3 ns)
-     - 0.104 ns
-     - 0.066 ns
-     - 0.046 ns
-     - ``tile-signoff-5``
+     - 0.125 ns
+     - 0.079 ns
+     - 0.053 ns
+     - ``tile-signoff-6``
+   * - Late arrival at the four tile clock pins
+     - 2.033 to 2.042 ns
+     - not measured
+     - 0.897 to 0.906 ns
+     - ``make clock-table`` on ``top-finish-4``
+   * - Tile registers (pin arrival and the tile's insertion delay) against
+       the mean of the top's ``core_clk`` registers
+     - +0.000 to +0.009 ns
+     - not measured
+     - -0.013 to -0.004 ns
+     - ``make clock-table`` on ``top-finish-4``
 
-The views of ``top-finish-2`` are the abstract and timing views that the
+The views of ``top-finish-4`` are the abstract and timing views that the
 flow's view stage (``flow/scripts/views.tcl``, as ``make handoff`` runs it)
-writes from that run's database.
+writes from that run's database. The views committed under
+``handoff/bce_top/`` are these files.
 
 
 Port budgets
@@ -289,9 +322,9 @@ to your test program.
 
 The table gives the block's worst slack on a path that starts or ends at
 each port, in ``func``, read from the timing data of the sign-off run. That
-data keeps the worst path to each endpoint. Where an input register's worst
-hold path is its own enable loop, the port's hold slack is not in it, and the
-table says not listed.
+data keeps the worst path to each endpoint, so the figure of an input is
+the worst over the endpoints whose worst path starts at it. Every port meets
+its budget.
 
 .. list-table::
    :header-rows: 1
@@ -302,58 +335,102 @@ table says not listed.
      - Hold, fast
      - Run
    * - ``s_axis_tdata``, ``s_axis_tuser``
-     - +1.872 ns
-     - not listed
-     - ``top-signoff-3``
+     - +2.556 ns
+     - +0.089 ns
+     - ``top-signoff-4``
    * - ``s_axis_tvalid``
-     - +0.625 ns
-     - +0.429 ns
-     - ``top-signoff-3``
+     - +2.023 ns
+     - +0.150 ns
+     - ``top-signoff-4``
    * - ``s_axis_tready``
-     - +3.104 ns
-     - +0.259 ns
-     - ``top-signoff-3``
+     - +2.877 ns
+     - +0.414 ns
+     - ``top-signoff-4``
    * - ``hit_data``
-     - +0.183 ns
-     - +1.513 ns
-     - ``top-signoff-3``
+     - +2.795 ns
+     - +0.179 ns
+     - ``top-signoff-4``
    * - ``hit_valid``
-     - +2.919 ns
-     - +0.090 ns
-     - ``top-signoff-3``
+     - +2.694 ns
+     - +0.272 ns
+     - ``top-signoff-4``
    * - ``hit_ready``
-     - -2.138 ns
-     - not listed
-     - ``top-signoff-3``
+     - +0.599 ns
+     - +0.110 ns
+     - ``top-signoff-4``
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - +8.024 ns
-     - +0.050 ns
-     - ``top-signoff-3``
+     - +8.276 ns
+     - +0.051 ns
+     - ``top-signoff-4``
    * - ``reg_ack``, ``reg_rdata``
-     - +8.652 ns
-     - +0.164 ns
-     - ``top-signoff-3``
+     - +8.831 ns
+     - +0.130 ns
+     - ``top-signoff-4``
    * - ``reg_rst_n``, recovery and removal
-     - +8.870 ns
-     - +0.120 ns
-     - ``top-signoff-3``
+     - +8.641 ns
+     - +0.287 ns
+     - ``top-signoff-4``
    * - ``core_rst_n``, recovery at its synchronizer
-     - +1.737 ns
+     - +2.295 ns
      - not checked
-     - ``top-signoff-3``
+     - ``top-signoff-4``
    * - ``scan_in``
-     - +2.151 ns
-     - -0.798 ns
-     - ``top-signoff-3``
+     - +3.974 ns
+     - +0.141 ns
+     - ``top-signoff-4``
    * - ``scan_out``
-     - +4.242 ns
-     - -0.021 ns
-     - ``top-signoff-3``
+     - +4.263 ns
+     - +0.168 ns
+     - ``top-signoff-4``
 
-The miss at ``hit_ready`` lies inside the block, on its path to the
-``hit_valid`` register, and is counted in the top's setup miss. The hold
-misses at ``scan_in[22]`` and ``scan_out[2]`` come from the late gated
-subtrees of the top's clock tree (see Open items).
+
+Timing views
+============
+
+The Liberty view of each level at each corner is checked against that
+level's own timing by ``make check-liberty``. The check opens the finished
+database with its extracted parasitics at the same corner, takes off the
+derates, the uncertainty, the port delays and the port loads, which the view
+leaves out, and compares the view's arcs with the timer's figures. It takes
+six setup arcs, six hold arcs and six clock-to-output arcs of each view, the
+three largest of each kind and three spread over the rest, and reads the
+clock-to-output arcs at the first load above the pin's own capacitance and
+at the table's largest load. It allows 5 ps, and 25 ps at the largest load,
+because the view keeps the port net's wire delay at the net's own load and
+so leaves out the net's resistance into your load. It also confirms that
+neither level has a path from an input to an output, as the views have no
+combinational arc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Arcs compared at each corner
+     - ``bce_tile`` (973 arcs in the view)
+     - ``bce_top`` (418 arcs in the view)
+   * - Setup and hold
+     - 0.00 ps worst difference, passed
+     - 0.00 ps worst difference, passed
+   * - Clock to output, first load
+     - 0.82 ps worst difference, passed
+     - 1.32 ps worst difference, passed
+   * - Clock to output, largest load (0.3 pF in the tile, 0.6 pF in the
+       top, 25 ps allowed)
+     - 14.17 ps worst difference, passed
+     - 29.40 ps at slow, 33.58 ps at typical and 33.89 ps at fast, failed
+       on ``scan_out[0]`` and ``scan_out[19]``
+   * - Input-to-output paths in the level
+     - none
+     - none
+
+The check ran as ``make check-liberty`` on the views of ``tile-finish-8``
+and ``top-finish-4`` and failed on the top. At 0.6 pF the top's view gives
+the clock-to-output delay of ``scan_out[0]`` and ``scan_out[19]`` up to 34
+ps earlier than the top's own timing. If you load a ``scan_out`` pin with
+several hundred femtofarads, allow 35 ps more on its clock-to-output than
+the view gives. The other outputs compared (``hit_data[0]``,
+``hit_data[40]``, ``reg_rdata[14]`` and ``scan_out[18]``) stay within 21 ps
+there.
 
 
 Resets
@@ -405,11 +482,11 @@ section Resets at the ports.
    * - Four-state simulation of the routed top, both resets at their
        minimum lengths
      - ``s_axis_tready``, ``hit_valid`` and ``reg_ack`` known at every
-       clock edge from the assertion of reset on, passed
-     - ``scripts/four_state.sh`` on ``top-finish-2``
+       clock edge from the assertion of reset on (2,416 edges), passed
+     - ``make four-state`` on ``top-finish-4``
    * - Removal of ``core_rst_n`` in ``shift``, slow and fast
-     - -2.117 ns and -0.861 ns, open
-     - ``top-signoff-3``
+     - +0.179 ns and +0.081 ns
+     - ``top-signoff-4``
 
 
 Scan and test
@@ -454,37 +531,43 @@ off in the SRAM wrapper, so the block offers no memory test through them.
      - Value
      - Run
    * - Length of chains 0 to 15
-     - 573 to 575 flops: a tile chain of 379 or 380, then 194 or 195 top
+     - 584 to 586 flops: a tile chain of 379 or 380, then 205 or 206 top
        flops
-     - ``make scan-shift-top`` on ``top-finish-2``
+     - ``make scan-shift-top`` on ``top-finish-4``
    * - Length of chains 16 to 22
-     - 574 flops each
-     - ``make scan-shift-top`` on ``top-finish-2``
+     - 585 flops each
+     - ``make scan-shift-top`` on ``top-finish-4``
    * - Length of chain 23
      - 87 flops
-     - ``make scan-shift-top`` on ``top-finish-2``
+     - ``make scan-shift-top`` on ``top-finish-4``
    * - Scan shift through all 24 chains, the tile netlist in each instance
-     - passed, 639 pattern bits a chain
-     - ``make scan-shift-top`` on ``top-finish-2``
+     - passed, 650 pattern bits a chain
+     - ``make scan-shift-top`` on ``top-finish-4``
+   * - Scan shift through the tile's own 4 chains (379 or 380 flops)
+     - passed, 444 pattern bits a chain
+     - ``make scan-shift`` on ``tile-finish-8``
    * - Scan flops
-     - 7,223 in the top, 1,518 in each tile
-     - ``top-signoff-3``, ``tile-signoff-5``
+     - 7,465 in the top, 1,518 in each tile
+     - ``top-signoff-4``, ``tile-signoff-6``
 
 
 Antenna at the ports
 ====================
 
 Sign-off's antenna check finds no net that breaks a rule in either level.
-That check sees only the block's own wires. Every signal input leads to one
-or two gates inside the block, most of them an ``sg13g2_buf_1``, and the pin
-table gives these cells and their gate area for each port. Three inputs also
-carry an antenna diode from the block's repair.
+That check sees only the block's own wires. The top's check reads each tile
+through its abstract, which gives the gate and diffusion area of every tile
+pin, as the top's abstract does for its own pins. Every signal input leads
+to one gate inside the block, most of them an ``sg13g2_buf_2``, and no diode
+sits on a net at a pin. The pin table gives these cells and their gate area
+for each port.
 
-The abstract carries no antenna figures (no ``ANTENNAGATEAREA``,
-``ANTENNADIFFAREA`` or ``ANTENNAMODEL`` on any pin), so your antenna check
-does not see the gates behind the pins. Give it the gate areas from the pin
-table, or put a diode on each input wire near the pin. Each output is driven
-by an ``sg13g2_buf_1``, whose diffusion your wire also sees.
+The abstract carries the antenna figures of every pin that leads to a cell:
+``ANTENNAMODEL OXIDE1`` with the gate area (``ANTENNAGATEAREA``) of each
+input and the diffusion area (``ANTENNADIFFAREA``) of each output's
+``sg13g2_buf_2``, on Metal1, as in the pin table. Your antenna check can
+therefore count the gates behind the pins. The four unused pins
+``s_axis_tdata[63:60]`` carry no figure.
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +578,19 @@ by an ``sg13g2_buf_1``, whose diffusion your wire also sees.
      - Run
    * - Nets that break an antenna rule in the top
      - none
-     - ``top-signoff-3``
+     - ``top-signoff-4``
    * - Nets that break an antenna rule in the tile
      - none
-     - ``tile-signoff-5``
+     - ``tile-signoff-6``
    * - Antenna diodes placed in the top
-     - 739, three of them on inputs (``reg_wdata[10]``, ``reg_wdata[13]``,
-       ``reg_wdata[21]``)
-     - ``top-finish-2``
-   * - Antenna figures in the abstract
-     - none
-     - views of ``top-finish-2``
+     - 959 (948 in the route stage, 11 in the ECO stage), none on a net at
+       a pin
+     - ``top-finish-4``
+   * - Pins with antenna figures in the abstract
+     - 17 inputs with 1.451 um\ :sup:`2`, 102 with 0.213 um\ :sup:`2`, 27
+       with 0.109 um\ :sup:`2` of gate, 123 outputs with
+       0.707 um\ :sup:`2` of diffusion
+     - views of ``top-finish-4``
 
 
 Estimates
@@ -523,28 +608,31 @@ estimates.
      - Rests on
      - Run
    * - Slack of every path from or to an SRAM pin, among them the read
-       data at about 6.5 ns after the macro's clock at the slow corner
+       data at +1.836 ns and the macro inputs at +5.880 ns of setup slack at
+       the slow corner
      - The kit's Liberty timing model of the macro at each corner
-     - ``top-signoff-3``
-   * - Hold at the SRAM inputs, fast corner
+     - ``top-signoff-4``
+   * - Hold at the SRAM inputs, +0.050 ns at the fast corner
      - The kit's fast model, characterized at -55 C and read against the
        cells' fast corner at -40 C
-     - ``top-signoff-3``
-   * - SRAM power (about 0.30 mW at full load) and the SRAMs' share of the
+     - ``top-signoff-4``
+   * - SRAM power (about 0.29 mW at full load) and the SRAMs' share of the
        current in the IR-drop figures
      - The kit's Liberty power tables
-     - ``top-signoff-3``, ``scripts/ir_sum.sh``
+     - ``top-signoff-4``, ``make idle-power``, ``make ir-sum``
    * - DRC and LVS inside the SRAMs
      - Not checked, since sign-off treats the macro as a black box and its
        layout is the kit's
-     - ``top-signoff-3``
+     - ``top-signoff-4``
    * - The top's slack on paths through the tiles
      - Each tile's Liberty timing model. Flat timing across the hierarchy
-       checks the same paths with the tile netlists.
-     - ``top-signoff-3``, ``scripts/flat_sta.sh``
+       checks the same paths with the tile netlists, and finds at least
+       +2.161 ns of setup slack at the slow corner on every tile bus.
+     - ``top-signoff-4``, ``make flat-sta``
    * - Antenna on the top's nets into the tiles
-     - Not checked, since the tile's abstract carries no antenna figures
-     - ``top-signoff-3``
+     - The gate and diffusion areas of the tile's abstract, not the tile's
+       own wires
+     - ``top-signoff-4``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        and 0.88
@@ -554,72 +642,30 @@ estimates.
 Open items
 ==========
 
-Every miss below stands in the project's pending list with its figure and
-is run in every sign-off. The top's check of its levels stays open while the
-tile is open.
+Two of the project's own checks fail on ``top-finish-4`` with
+``tile-finish-8``, and each stands in the pending list under its own key.
+Every sign-off check passes at both levels, so no sign-off key stands there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 44 22
+   :widths: 24 54 22
 
    * - Pending list key
      - Figure and cause
      - Run
-   * - ``bce_tile:slack:setup/func/slow_1p08V_125C``
-     - -1.077 ns on 9 of 3,027 endpoints. The active template bank's nets
-       are detoured round the crowded pin edge.
-     - ``tile-signoff-5``
-   * - ``bce_tile:routing:rules/Short/Metal2``,
-       ``bce_tile:routing:shorts``, ``bce_tile:lvs:shorts``
-     - One Metal2 short between ``_14415_`` and
-       ``g_template[0].u_correlator.taps[307]`` at (631.7, 628.3) um of the
-       tile, beside its pin edge, and so in all four tile instances. The
-       GDS cannot go to tape-out with it.
-     - ``tile-signoff-5``
-   * - ``bce_top:drc:rule/M4.b``
-     - 3,374 markers of Metal4 space or notch. The core grid stacks vias
-       from each TopMetal1 strap down to the Metal1 rails, and each stack
-       leaves a notch on Metal4. Your DRC of the chip will report them.
-     - ``top-signoff-3``
-   * - ``bce_top:lvs:inside/bce_tile``
-     - The top's LVS finds no open and no short, but cannot take the tile as
-       clean until the tile is signed off.
-     - ``top-signoff-3``
-   * - ``bce_top:slack:setup/func/slow_1p08V_125C``,
-       ``bce_top:slack:setup/func/typ_1p20V_25C``
-     - -7.497 ns at slow and -1.241 ns at typical on the statistics update,
-       which joins two SRAMs 2 mm apart through weak rebuffer cells on long
-       wires
-     - ``top-signoff-3``
-   * - ``bce_top:slack:hold``, ``bce_top:slack:removal``, each mode and
-       corner
-     - Hold down to -1.186 ns and removal down to -2.200 ns. The gated
-       subtrees in ``u_hold`` and the register block are clocked up to
-       3.6 ns apart, because their clock gates drive the subtree roots over
-       long wires.
-     - ``top-signoff-3``
-   * - ``bce_top:slack:output_hold``, ``func`` and ``shift`` at fast
-     - -0.021 ns at ``scan_out[2]``, whose register launches early on the
-       skewed tree
-     - ``top-signoff-3``
-   * - ``bce_top:clocks:port_skew``, ``core_clk``, each mode and corner
-     - 2.374 ns in ``func`` and 3.603 ns in ``shift`` at slow, against 0.5 ns
-       and 1.2 ns, from the same late gated subtrees
-     - ``top-signoff-3``
-   * - ``bce_top:clocks:slew``, typical, ``func`` and ``shift``
-     - 1,330.5 ps against 150 ps at the gated subtrees
-     - ``top-signoff-3``
-   * - ``bce_top:electrical:slew``, ``bce_top:electrical:capacitance``, each
-       mode and corner that misses
-     - Slew over the limit on 63 pins (worst 5.099 ns) and capacitance on
-       96 pins (worst 768.2 fF) at slow, on long nets left unbuffered, since
-       the repair on the global routes sizes cells and adds no buffer
-     - ``top-signoff-3``
    * - ``flat_sta``
-     - Flat timing across the hierarchy fails with the top's own misses:
-       setup -7.660 ns at slow, hold -2.278 ns at slow and -1.092 ns at fast
-     - ``scripts/flat_sta.sh`` on ``top-finish-2``
-
-One more item is not in the pending list, because no sign-off check fails on
-it. The top's nets into the tiles are not checked for antenna (see
-Estimates), and no diode has been placed beside the tile inputs.
+     - Setup misses by 0.011 ns at the slow corner in ``func`` on 4
+       endpoints, one in each tile instance, all on the path from
+       ``u_bank.active_templates[141]`` to
+       ``g_template[2].u_correlator.negate_count_re_q[4]``. The tile's own
+       sign-off times this path at +0.374 ns. The flat run reads its data
+       path 4.7% slower (7.706 ns against 7.357 ns), and the cause has not
+       been found. Hold is met at every corner (+0.017 ns at fast), and
+       ``shift`` is met.
+     - ``make flat-sta`` on ``top-finish-4``, ``tile-signoff-6``
+   * - ``check_liberty``
+     - The top's Liberty views give the clock-to-output of ``scan_out[0]``
+       and ``scan_out[19]`` at 0.6 pF up to 33.89 ps earlier than the top's
+       own timing, against 25 ps allowed (see Timing views). The tile's
+       views pass.
+     - ``make check-liberty`` on ``top-finish-4``

@@ -13,13 +13,19 @@ chip.
 Version 1.0
 ===========
 
-Version 1.0 is the first hand-off of both levels. It is made by one run of
-``make signoff`` on a clean checkout, which builds both levels to GDS and
-their hand-off views, runs ``signoff run`` on each level and then the
-project's own checks. The release run fills the tables below with its commit,
-verdicts and figures. Until then each cell holds the latest recorded result
-and names its run. The commit of a project check is the commit that built the
-layout it reads.
+Version 1.0 is not released yet. It will be the first hand-off of both
+levels. The release is made by one run of ``make signoff`` on a clean
+checkout, which builds both levels to GDS and their hand-off views, runs
+``signoff run`` on each level and then the project's own checks, and by
+``signoff run --release`` on each level, which allows no open item. No
+``make signoff`` has been run from a clean checkout yet, and no ``signoff
+run --release`` has been run on either level.
+
+Until then the table holds the latest results. They were made by ``make``
+in the project's persistent build folder, and the release run replaces them
+with its own commit, verdicts and figures. The project's checks ran at
+commit a487ac4 on the layouts of ``tile-finish-8`` and ``top-finish-4``, and
+a nonzero exit status means that the check failed.
 
 .. list-table::
    :header-rows: 1
@@ -30,55 +36,79 @@ layout it reads.
      - Run
      - Commit
    * - Tile layout
-     - Routed to GDS, one Metal2 short left
-     - ``tile-finish-5``
-     - 28a832b
-   * - Top layout
      - Routed to GDS, no router violation
-     - ``top-finish-2``
-     - d32513a
-   * - ``signoff run``, ``bce_tile``
-     - SIGNOFF OPEN
-     - ``tile-signoff-5``
-     - d32513a
-   * - ``signoff run``, ``bce_top``
-     - SIGNOFF FAIL, every miss listed in the pending list after the run
-     - ``top-signoff-3``
-     - 3287df8
-   * - Floorplan and scan targets
-     - passed
-     - ``tile-finish-5``, ``top-finish-2``
-     - 28a832b, d32513a
-   * - Window register to merged hit
-     - passed, 9 cycles on every tile
-     - ``make latency``
-     - c907625
-   * - Scan shift, tile and top
-     - passed, 4 and 24 chains
-     - ``tile-finish-5``, ``top-finish-2``
-     - 28a832b, d32513a
-   * - Four-state reset simulation
-     - passed
-     - ``top-finish-2``
-     - d32513a
-   * - Flat timing across the hierarchy
-     - failed, with the top's own timing misses
-     - ``top-finish-2``
-     - d32513a
-   * - Idle against full-load power
-     - passed, 13.03%
-     - ``top-finish-2``
-     - d32513a
-   * - IR drop summed over the levels
-     - passed
-     - ``tile-finish-5``, ``top-finish-2``
-     - 28a832b, d32513a
-   * - No shape on TopMetal2
-     - passed
-     - ``tile-finish-5``, ``top-finish-2``
-     - 28a832b, d32513a
-   * - ``make signoff`` as a whole
-     - not run from a clean checkout yet
+     - ``tile-finish-8``
+     - 674e8bd
+   * - Top layout, on the tile's views of ``tile-finish-8``
+     - Routed to GDS, no router violation
+     - ``top-finish-4``
+     - 085d61f
+   * - ``signoff run --record``, ``bce_tile``
+     - SIGNOFF PASS, 29 checks passed
+     - ``tile-signoff-6``
+     - 674e8bd
+   * - ``signoff run --record``, ``bce_top``
+     - SIGNOFF PASS, 31 checks passed
+     - ``top-signoff-4``
+     - a487ac4, working tree
+   * - Utilization by stage (``make utilization-stages``)
+     - exit 0, starting utilization 57.7% and 48.3%
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - Floorplan and scan targets (``make check-floorplan-all``)
+     - exit 0, passed
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - Window register to merged hit (``make latency``)
+     - exit 0, 9 cycles on every tile
+     - RTL
+     - a487ac4
+   * - Scan shift, tile (``make scan-shift``)
+     - exit 0, passed, 4 chains
+     - ``tile-finish-8``
+     - a487ac4
+   * - Scan shift, top (``make scan-shift-top``)
+     - exit 0, passed, 24 chains
+     - ``top-finish-4``
+     - a487ac4
+   * - Four-state reset simulation (``make four-state``)
+     - exit 0, passed
+     - ``top-finish-4``
+     - a487ac4
+   * - No shape on TopMetal2 (``make topmetal2``)
+     - exit 0, passed
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - IR drop summed over the levels (``make ir-sum``)
+     - exit 0, passed
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - Flat timing across the hierarchy (``make flat-sta``)
+     - exit 2, failed, setup -0.011 ns at the slow corner inside the tiles
+     - ``top-finish-4``
+     - a487ac4
+   * - Liberty views against each level's timing (``make check-liberty``)
+     - exit 2, failed on the top's views, 33.89 ps against 25 ps
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - Idle against full-load power (``make idle-power``)
+     - exit 0, passed, 10.18%
+     - ``top-finish-4``
+     - a487ac4
+   * - Clock table of the top (``make clock-table``)
+     - exit 0, measured
+     - ``top-finish-4``
+     - a487ac4
+   * - Cells by kind (``make cell-groups``)
+     - exit 0, counted
+     - ``tile-finish-8``, ``top-finish-4``
+     - a487ac4
+   * - ``make signoff`` as a whole, from a clean checkout
+     - not run
+     -
+     -
+   * - ``signoff run --release``, each level
+     - not run
      -
      -
 
@@ -100,20 +130,20 @@ nominal) and fast (1.32 V, -40 C, capacitance scaled by 0.88). The modes are
      - ``bce_tile``
      - ``bce_top``
    * - Layout
-     - ``final.gds``
-     - ``final.gds``, with the four tiles and the kit's SRAM layout
+     - ``bce_tile.gds``
+     - ``bce_top.gds``, with the four tiles and the kit's SRAM layout
    * - Abstract
      - ``bce_tile.lef``
      - ``bce_top.lef``
    * - Netlist
-     - ``final.v``
-     - ``final.v``, with the tiles as instances
+     - ``bce_tile.v``, and ``bce_tile_pg.v`` with supply pins
+     - ``bce_top.v`` and ``bce_top_pg.v``, with the tiles as instances
    * - Liberty per corner
      - ``bce_tile_slow.lib``, ``bce_tile_typ.lib``, ``bce_tile_fast.lib``
      - ``bce_top_slow.lib``, ``bce_top_typ.lib``, ``bce_top_fast.lib``
    * - SPEF per corner
-     - ``final_slow.spef``, ``final.spef`` (typical), ``final_fast.spef``
-     - ``final_slow.spef``, ``final.spef`` (typical), ``final_fast.spef``
+     - ``bce_tile_slow.spef``, ``bce_tile_typ.spef``, ``bce_tile_fast.spef``
+     - ``bce_top_slow.spef``, ``bce_top_typ.spef``, ``bce_top_fast.spef``
    * - SDC per mode
      - ``bce_tile_func.sdc``, ``bce_tile_shift.sdc``
      - ``bce_top_func.sdc``, ``bce_top_shift.sdc``
@@ -145,77 +175,86 @@ those of coverage and mutants are sign-off's bars.
      - Run
    * - Setup, ``bce_tile``, slow corner
      - 0 ns
-     - -1.077 ns, open
-     - ``tile-signoff-5``
+     - +0.109 ns
+     - ``tile-signoff-6``
    * - Hold, ``bce_tile``, fast corner
      - 0 ns
-     - +0.034 ns
-     - ``tile-signoff-5``
+     - +0.052 ns
+     - ``tile-signoff-6``
    * - Setup, ``bce_top``, slow corner
      - 0 ns
-     - -7.497 ns, open
-     - ``top-signoff-3``
-   * - Hold and removal, ``bce_top``
+     - +0.208 ns
+     - ``top-signoff-4``
+   * - Hold and removal, ``bce_top``, fast corner
      - 0 ns
-     - -1.186 ns and -2.200 ns, open
-     - ``top-signoff-3``
+     - +0.048 ns and +0.081 ns
+     - ``top-signoff-4``
+   * - Setup across the hierarchy, flat, slow corner
+     - 0 ns
+     - -0.011 ns, open
+     - ``make flat-sta`` on ``top-finish-4``
    * - Throughput
      - 319 cycles a segment, 94.0 Msps
      - 319 cycles, 94.3 Msps
-     - ``top-signoff-3``
+     - ``top-signoff-4``
    * - Window register to merged hit
      - 10 cycles, equal for every tile
      - 9 cycles on every tile
      - ``make latency``
    * - Starting utilization, tile and top
      - 58% and 48%
-     - 57.7% and 48.0%
-     - ``tile-finish-5``, ``top-finish-2``
+     - 57.7% and 48.3%
+     - ``tile-finish-8``, ``top-finish-4``
+   * - Cells of ``bce_top``'s own
+     - 34,000 planned
+     - 36,859 by the flow's count, over the plan. Sign-off's size check
+       passes with 23,933, buffers and ties aside, against its bar of
+       51,000.
+     - ``top-finish-4``, ``top-signoff-4``
    * - Static IR drop summed over the levels, VDD and VSS
      - 3% a rail
-     - 1.176% and 1.107%
-     - ``tile-finish-5``, ``top-finish-2``
+     - 0.951% and 0.622%
+     - ``make ir-sum`` on ``tile-finish-8`` and ``top-finish-4``
    * - Idle standard-cell power
      - 15% of full load
-     - 13.03%
-     - ``top-finish-2``
+     - 10.18%
+     - ``make idle-power`` on ``top-finish-4``
    * - Power at full load, ``bce_top`` with its tiles
      - none
-     - 72.27 mW
-     - ``top-signoff-3``
+     - 67.90 mW
+     - ``top-signoff-4``
    * - DRC, tile and top
      - no marker
-     - none in the tile, 3,374 M4.b markers in the top, open
-     - ``tile-signoff-5``, ``top-signoff-3``
+     - none in either level (density not checked)
+     - ``tile-signoff-6``, ``top-signoff-4``
    * - LVS, tile and top
      - clean
-     - one short in the tile, top waits for the tile, open
-     - ``tile-signoff-5``, ``top-signoff-3``
-   * - Coverage of lines and branches, ``bce_top``
+     - clean in both, the top with the tile and the SRAMs as black boxes
+     - ``tile-signoff-6``, ``top-signoff-4``
+   * - Coverage of lines and branches, ``bce_tile`` and ``bce_top``
      - 90%
-     - 98.5% and 95.6%
-     - ``top-signoff-3``
-   * - Mutants caught, ``bce_top``, all and control
+     - 100% and 100%, 99.2% and 97.1%
+     - ``tile-signoff-6``, ``top-signoff-4``
+   * - Mutants caught, all and control, ``bce_tile`` and ``bce_top``
      - 85% and 70%
-     - 30 of 30 and 18 of 20
-     - ``top-signoff-3``
+     - 30 of 30 and 20 of 20, 28 of 30 and 18 of 20
+     - ``tile-signoff-6``, ``top-signoff-4``
 
 
 Open items
 ==========
 
-Version 1.0 is not signed off. Every miss stands in the pending list with
-its figure, and the Obelisk-BCE integration notes, section Open items, give
-each with its cause. In short:
+Version 1.0 is not signed off. Both levels give SIGNOFF PASS, but no
+``make signoff`` from a clean checkout and no release run have been made,
+and two of the project's own checks fail on ``top-finish-4`` with
+``tile-finish-8``. The Obelisk-BCE integration notes, section Open items,
+give each with its figure.
 
-- The tile misses setup by 1.077 ns at the slow corner and holds one Metal2
-  short beside its pin edge, which fails its routing and LVS checks.
-- The top misses setup by 7.497 ns on the statistics update and misses hold
-  and removal where gated subtrees are clocked late, which also fails its
-  clock skew and slew checks. Long unbuffered nets fail its slew and
-  capacitance checks.
-- The top's core grid leaves 3,374 Metal4 notch markers, and the top's LVS
-  waits for a signed-off tile.
-- Flat timing across the hierarchy fails with the top's misses.
-- The top's nets into the tiles are not checked for antenna, since the
-  tile's abstract carries no antenna figures.
+- Flat timing across the hierarchy misses setup by 0.011 ns at the slow
+  corner on one path inside each of the four tile instances, which the
+  tile's own sign-off times at +0.374 ns. It stands in the pending list
+  (``flat_sta``).
+- The top's Liberty views give the clock-to-output of ``scan_out[0]`` and
+  ``scan_out[19]`` at 0.6 pF up to 33.89 ps earlier than the top's own
+  timing, against 25 ps allowed. The tile's views pass. It stands in the
+  pending list (``check_liberty``).
