@@ -658,9 +658,11 @@ Every sign-off check passes at both levels, so no sign-off key stands there.
        endpoints, one in each tile instance, all on the path from
        ``u_bank.active_templates[141]`` to
        ``g_template[2].u_correlator.negate_count_re_q[4]``. The tile's own
-       sign-off times this path at +0.374 ns. The flat run reads its data
-       path 4.7% slower (7.706 ns against 7.357 ns), and the cause has not
-       been found. Hold is met at every corner (+0.017 ns at fast), and
+       sign-off times this path at +0.374 ns. The check's standalone timer
+       gives the same -0.011 ns on the tile alone, so the difference lies
+       between the two timers: the standalone one loads the path's nets
+       more, taking each input pin's capacitance at the upper end of its
+       range. Hold is met at every corner (+0.017 ns at fast), and
        ``shift`` is met.
      - ``make flat-sta`` on ``top-finish-4``, ``tile-signoff-6``
    * - ``check_liberty``

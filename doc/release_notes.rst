@@ -252,7 +252,9 @@ give each with its figure.
 
 - Flat timing across the hierarchy misses setup by 0.011 ns at the slow
   corner on one path inside each of the four tile instances, which the
-  tile's own sign-off times at +0.374 ns. It stands in the pending list
+  tile's own sign-off times at +0.374 ns. The check's standalone timer
+  gives the same miss on the tile alone, so the two timers differ on this
+  path rather than the flat and block views. It stands in the pending list
   (``flat_sta``).
 - The top's Liberty views give the clock-to-output of ``scan_out[0]`` and
   ``scan_out[19]`` at 0.6 pF up to 33.89 ps earlier than the top's own

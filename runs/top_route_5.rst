@@ -225,10 +225,10 @@ target each, logs not kept):
        3.474 ns routed; register spread 0.261 and 0.450 ns; SRAMs 0.94 to
        1.07 ns ahead routed; worst clock pin slew 122.1 and 71.2 ps
    * - ``flat-sta``
-     - failed; func setup -0.011 ns at slow on 4 endpoints inside
-       ``u_tile0`` (``u_bank.active_templates[141]`` to
-       ``g_template[2].u_correlator.negate_count_re_q[4]``), which the tile's
-       own sign-off times at +0.374 ns; hold met (+0.017 ns at fast)
+     - failed; func setup -0.011 ns at slow on the same path in each tile
+       (``u_bank.active_templates[141]`` to
+       ``g_template[2].u_correlator.negate_count_re_q[4]``), which the
+       tile's own sign-off times at +0.374 ns; hold met (+0.017 ns at fast)
    * - ``check-liberty``
      - failed; the top's ``scan_out[0]`` and ``scan_out[19]`` at the largest
        table load (0.6 pF) read up to 33.9 ps slower in flat timing than in
@@ -236,11 +236,16 @@ target each, logs not kept):
        levels within tolerance
 
 Both failures are in the pending list. The failing flat path is one that the
-tile's own run passes with 0.374 ns to spare, and the flow's timing of the
+tile's own run passes with 0.374 ns to spare, and OpenROAD's timer on the
 tile alone, on the same SPEF as the flat run (``final_slow.spef``), gives the
 same +0.374 ns. The clock arrivals agree once the common path's pessimism is
 removed (launch 0.066 ns after capture in the tile alone; 0.334 ns in the flat
 run, of which 0.268 ns is common-path pessimism). The difference is in the
 data path: 7.706 ns flat against 7.357 ns alone, with each cell 4 to 7%
-slower and some loads higher in the flat run (``fanout4026/X`` 0.103 against
-0.096 pF). The cause of that difference has not been found.
+slower in the flat run. The check's standalone timer (``sta``) gives the same
+-0.011 ns on the tile alone (``scripts/flat_sta.sh bce_tile``, func, slow),
+so the difference lies between the two timers, not between the flat and the
+block views. The standalone timer loads the nets more: ``fanout4026/X``
+drives 0.1031 pF there, with its loads' pin capacitance taken at the upper
+end of each pin's range (0.0316 to 0.0432 pF in all), against 0.096 pF in
+OpenROAD's report of the same net.

@@ -40,7 +40,7 @@ after it) has not been made. Records: `runs/tile_route_6.rst` and
 | Setup, bce_top, func, slow / typical / fast | 0 | +0.208 / +1.773 / +2.430 ns; shift met by over 25 ns | top-signoff-4 | 085d61f |
 | Hold, bce_top, slow / typical / fast | 0 | +0.132 / +0.087 / +0.048 ns; recovery and removal met in both modes | top-signoff-4 | 085d61f |
 | Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.198 ns at slow, clock slew 47.7 ps at typical; `core_clk` median insertion 3.474 ns at slow routed, register spread 0.450 ns, SRAMs 0.94 to 1.07 ns ahead | top-signoff-4; `make clock-table` | 085d61f |
-| Flat timing across the hierarchy, func | 0 | setup -0.011 ns at slow on 4 endpoints inside `u_tile0`, hold +0.017 ns at fast; fails (own check, pending) | `make flat-sta` on top-finish-4 | 085d61f |
+| Flat timing across the hierarchy, func | 0 | setup -0.011 ns at slow on one path in each tile, which the standalone timer of the check also fails in the tile alone and sign-off passes at +0.374 ns; hold +0.017 ns at fast; fails (own check, pending) | `make flat-sta` on top-finish-4 | 085d61f |
 | Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | top-signoff-4 (bench) | 085d61f |
 | Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same | 085d61f |
 | Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | `make latency` | 085d61f |
@@ -92,13 +92,16 @@ Closed:
 
 Open (each is in `signoff/pending`):
 
-- Flat timing: -0.011 ns at slow on 4 endpoints inside `u_tile0`, on a path
-  that the tile's own sign-off times at +0.374 ns. On the same SPEF the flat
-  run reads the path's data delay 4.7% longer than the tile alone does; the
-  cause has not been found.
-- The Liberty check: the top's `scan_out[0]` and `scan_out[19]` arcs at the
-  largest table load (0.6 pF) are up to 33.9 ps faster in the view than in
-  the top's own timing, against a tolerance of 25 ps.
+- Flat timing: -0.011 ns at slow on the same path in each of the four
+  tiles. The check's standalone timer gives the same -0.011 ns on the tile
+  alone, where sign-off and OpenROAD's timer give +0.374 ns on the same
+  SPEF: it loads the path's nets more (the upper end of each input pin's
+  capacitance range). Whether the tile must meet that reading, or the check
+  should time as sign-off does, is not decided.
+- The Liberty check: the top's `scan_out[19]` arc at the largest table load
+  (0.6 pF) at every corner, and `scan_out[0]` at typical and fast, are up to
+  33.9 ps faster in the view than in the top's own timing, against a
+  tolerance of 25 ps.
 - The top's cell count (36,859 by the flow's count) is over the ceiling of
   34,000; `signoff`'s size check passes.
 - `make signoff` from a clean checkout and the release run of version 1.0
