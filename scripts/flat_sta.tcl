@@ -107,7 +107,7 @@ strict "parasitics" {
     read_spef -path $tile $tile_spef
   }
 }
-puts "flat_sta: parasitics as the flow extracted them, at nominal RC for every corner"
+puts "flat_sta: parasitics as the flow wrote them for this corner"
 
 # Read the mode's constraints as sign-off does, with the built tree
 set ::clock_tree_built 1
