@@ -782,3 +782,27 @@ clock-tree or earlier views and are not kept.
      - 36,859
      - 893,904
      - top_route_5.rst
+   * - tile-signoff-release-trial
+     - 085d61f
+     - bce_tile
+     - signoff --release on tile-finish-8 in the project's build folder (not a clean checkout): SIGNOFF PASS, 30 checks
+     - +0.109
+     - 0
+     - +0.052
+     - -
+     - 0
+     - 19,608
+     - 295,080
+     - top_route_5.rst
+   * - top-signoff-release-trial
+     - 085d61f
+     - bce_top
+     - signoff --release on top-finish-4 in the project's build folder (not a clean checkout): SIGNOFF PASS, 32 checks
+     - +0.208
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 36,859
+     - 893,904
+     - top_route_5.rst

@@ -249,3 +249,19 @@ block views. The standalone timer loads the nets more: ``fanout4026/X``
 drives 0.1031 pF there, with its loads' pin capacitance taken at the upper
 end of each pin's range (0.0316 to 0.0432 pF in all), against 0.096 pF in
 OpenROAD's report of the same net.
+
+Release bars
+------------
+
+``signoff run --release`` on the same two layouts, each into a folder of its
+own, in the project's build folder rather than a clean checkout:
+
+::
+
+   SIGNOFF PASS bce_tile: 30 passed; not applicable: frozen, macros, levels, faults
+   SIGNOFF PASS bce_top: 32 passed; not applicable: frozen, faults
+
+The record check passed at both levels against ``runs/signoff.csv`` as
+written by ``tile-signoff-6`` and ``top-signoff-4``. These are trials of the
+release bars; the release run itself is ``make signoff`` on a clean checkout
+followed by ``signoff run --release``, and had not been made when these ran.
