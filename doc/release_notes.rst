@@ -18,8 +18,11 @@ levels. The release is made by one run of ``make signoff`` on a clean
 checkout, which builds both levels to GDS and their hand-off views, runs
 ``signoff run`` on each level and then the project's own checks, and by
 ``signoff run --release`` on each level, which allows no open item. No
-``make signoff`` has been run from a clean checkout yet, and no ``signoff
-run --release`` has been run on either level.
+``make signoff`` has been run from a clean checkout yet. ``signoff run
+--release`` has been run on the layouts of ``tile-finish-8`` and
+``top-finish-4`` in the project's build folder, and gave SIGNOFF PASS at
+both levels (30 and 32 checks passed); that is a trial of the release bars,
+not the release run.
 
 Until then the table holds the latest results. They were made by ``make``
 in the project's persistent build folder, and the release run replaces them

@@ -28,7 +28,8 @@ Both levels are signed off: `signoff run` gives SIGNOFF PASS on the tile
 their own `make` targets on those layouts; two of those checks fail (flat
 timing and the Liberty check, below). `make signoff` has not been run from a
 clean checkout, and the release run of version 1.0 (`signoff run --release`
-after it) has not been made. Records: `runs/tile_route_6.rst` and
+after it) has not been made; `signoff run --release` on the same two layouts
+in the build folder gives SIGNOFF PASS at both levels. Records: `runs/tile_route_6.rst` and
 `runs/top_route_5.rst`; every run is listed in `runs/runs.rst`.
 
 | Target (specification) | Limit | Result | Run | Commit |
