@@ -14,9 +14,9 @@ and registers do is specified in the Obelisk-BCE interface.
 
 Both levels pass sign-off in their latest runs, ``tile-signoff-6`` on layout
 ``tile-finish-8`` and ``top-signoff-4`` on layout ``top-finish-4``, each with
-the verdict SIGNOFF PASS. The block is still not signed off. These runs were
+the verdict SIGNOFF PASS. The block is not released yet: these runs were
 made in the project's build folder, and no ``make signoff`` from a clean
-checkout and no release run have been made yet. Two of the project's own
+checkout and no release run have completed. Two of the project's own
 checks also fail on these layouts (see Open items). Each section keeps the
 figures that a layout, sign-off or check run measures in one table, with the
 run that made each figure, and the release run replaces those tables. Sizes,
