@@ -31,7 +31,9 @@ build/%/handoff/sdc.done: build/%/finish.odb flow/scripts/sdc_out.tcl
 # One level's hand-off, each file named by the level and its corner or mode. The finishing
 # stage extracts at nominal RC into final.spef, the typical corner, and scales the
 # capacitance of that extraction for the slow (final_slow.spef) and fast (final_fast.spef)
-# corners. The netlist with supply pins is for LVS at the chip.
+# corners. The netlist with supply pins is for LVS at the chip. The Liberty views are
+# copied with each pin's timing groups sorted by related pin and type, because
+# write_timing_model lists a pin's arcs to two clocks in either order from run to run.
 # $(1) level, $(2) short name, $(3) LEF and Liberty views
 define handoff_rules
 handoff-$(2): $(3) build/$(1)/handoff/sdc.done
@@ -43,7 +45,10 @@ handoff-$(2): $(3) build/$(1)/handoff/sdc.done
 	cp build/$(1)/final_slow.spef $(HANDOFF)/$(1)/$(1)_slow.spef
 	cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef
 	cp build/$(1)/final_fast.spef $(HANDOFF)/$(1)/$(1)_fast.spef
-	cp $(3) build/$(1)/handoff/$(1)_func.sdc build/$(1)/handoff/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	cp $(filter %.lef,$(3)) build/$(1)/handoff/$(1)_func.sdc build/$(1)/handoff/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	for view in $(filter %.lib,$(3)); do \
+	  python3 scripts/liberty_order.py $$$$view $(HANDOFF)/$(1)/$$$$(basename $$$$view) || exit 1; \
+	done
 endef
 
 $(eval $(call handoff_rules,bce_tile,tile,$(TILE_VIEWS)))

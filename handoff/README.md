@@ -3,8 +3,13 @@
 These are the abstract and timing views of the correlator tile `bce_tile` and
 of the top `bce_top`, as chip integration reads them. Each file begins with a
 comment line that names its generator: `make handoff`, which runs
-`flow/scripts/views.tcl` on the level's finished database. The committed files
-come from the finished databases of runs `tile-finish-5` and `top-finish-2`.
+`flow/scripts/views.tcl` on the level's finished database and copies each
+Liberty view through `scripts/liberty_order.py`, which sorts every pin's
+timing groups by related pin and type. `write_timing_model` lists a pin's
+arcs to two clocks (the top's `scan_en`, to `core_clk` and `reg_clk`) in
+either order from run to run, and the sorted copies are equal between runs.
+The committed files come from the finished databases of runs `tile-finish-8`
+and `top-finish-4`.
 
 | File | Contents |
 |---|---|
@@ -50,18 +55,24 @@ final database and the parasitics of the same corner. It takes six inputs
 for setup, six for hold and six outputs, in each case the three with the
 largest values and three spread over the rest, and compares both edges, the
 outputs at two loads of each table, with the input edge and the output load
-that the table entry stands for. It fails beyond 5 ps, or 25 ps at a table's largest load (0.3 pF), where
-the view leaves out the resistance of the port's own net into the external
-load. On these views it gave these worst differences (run `handoff-1`):
+that the table entry stands for. It fails beyond 5 ps, or 25 ps at a table's
+largest load (0.3 pF for the tile's outputs, 0.6 pF for the top's, which
+`sg13g2_buf_2` drives), where the view leaves out the resistance of the
+port's own net into the external load. On the committed views it gave these
+worst differences (`make check-liberty` on `tile-finish-8` and
+`top-finish-4`):
 
-| Level, corner | Setup | Hold | Clock to output | At 0.3 pF |
+| Level, corner | Setup | Hold | Clock to output | At the largest load |
 |---|---|---|---|---|
-| bce_tile, slow | 0.00 ps | 0.00 ps | 0.91 ps | 13.10 ps |
-| bce_tile, typical | 0.00 ps | 0.00 ps | 0.98 ps | 13.71 ps |
-| bce_tile, fast | 0.00 ps | 0.00 ps | 1.81 ps | 18.41 ps |
-| bce_top, slow | 0.00 ps | 0.00 ps | 0.81 ps | 20.57 ps |
-| bce_top, typical | 0.00 ps | 0.00 ps | 0.93 ps | 20.04 ps |
-| bce_top, fast | 0.00 ps | 0.00 ps | 1.34 ps | 18.26 ps |
+| bce_tile, slow | 0.00 ps | 0.00 ps | 0.82 ps | 12.79 ps |
+| bce_tile, typical | 0.00 ps | 0.00 ps | 0.70 ps | 14.17 ps |
+| bce_tile, fast | 0.00 ps | 0.00 ps | 0.48 ps | 13.27 ps |
+| bce_top, slow | 0.00 ps | 0.00 ps | 1.22 ps | 29.40 ps (fails) |
+| bce_top, typical | 0.00 ps | 0.00 ps | 1.32 ps | 33.58 ps (fails) |
+| bce_top, fast | 0.00 ps | 0.00 ps | 1.14 ps | 33.89 ps (fails) |
+
+The top's misses are on `scan_out[0]` and `scan_out[19]` at 0.6 pF, the
+view faster than the level's own timing; they stand in the pending list.
 
 Neither level has a path from an input to an output, and neither view has a
 combinational arc.
