@@ -17,12 +17,17 @@ Version 1.0 is not released yet. It will be the first hand-off of both
 levels. The release is made by one run of ``make signoff`` on a clean
 checkout, which builds both levels to GDS and their hand-off views, runs
 ``signoff run`` on each level and then the project's own checks, and by
-``signoff run --release`` on each level, which allows no open item. No
-``make signoff`` has been run from a clean checkout yet. ``signoff run
---release`` has been run on the layouts of ``tile-finish-8`` and
-``top-finish-4`` in the project's build folder, and gave SIGNOFF PASS at
-both levels (30 and 32 checks passed); that is a trial of the release bars,
-not the release run.
+``signoff run --release`` on each level, which allows no open item.
+``make signoff`` on a clean checkout of commit a287424 (run
+``release-run-1``) rebuilt both layouts byte for byte and passed the tile's
+sign-off; the top's failed only on the order of two arcs in its typical
+Liberty view, which commit 746e6e5 fixes by sorting the hand-off views'
+arcs. The top's sign-off on a clean checkout of 746e6e5, with that run's
+layouts, gave SIGNOFF PASS (32 checks) (``release-run-1b``). A whole ``make signoff`` of
+the present commit has not been run, and ``signoff run --release`` has been
+run only on the layouts of ``tile-finish-8`` and ``top-finish-4`` in the
+project's build folder, where it gave SIGNOFF PASS at both levels (30 and 32
+checks passed); that is a trial of the release bars, not the release run.
 
 Until then the table holds the latest results. They were made by ``make``
 in the project's persistent build folder, and the release run replaces them

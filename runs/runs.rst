@@ -806,3 +806,27 @@ clock-tree or earlier views and are not kept.
      - 36,859
      - 893,904
      - top_route_5.rst
+   * - release-run-1
+     - a287424
+     - both
+     - make signoff on a clean checkout (empty build): both layouts equal to tile-finish-8 and top-finish-4; tile SIGNOFF PASS, top SIGNOFF FAIL on rebuilt only; project-check step stopped, the checks run by their own targets
+     - +0.109 / +0.208
+     - 0
+     - +0.052 / +0.048
+     - 0
+     - 0
+     - 19,608 / 36,859
+     - 295,080 / 893,904
+     - release_run_1.rst
+   * - release-run-1b
+     - 746e6e5
+     - bce_top
+     - make handoff and make signoff-top on a clean checkout with release-run-1's layouts: SIGNOFF PASS, 32 checks
+     - +0.208
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 36,859
+     - 893,904
+     - release_run_1.rst

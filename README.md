@@ -26,10 +26,16 @@ Both levels are signed off: `signoff run` gives SIGNOFF PASS on the tile
 `--record`. The layouts were made by `make tile-finish tile-views` and
 `make top-finish` in the project's build folder, and the project checks by
 their own `make` targets on those layouts; two of those checks fail (flat
-timing and the Liberty check, below). `make signoff` has not been run from a
-clean checkout, and the release run of version 1.0 (`signoff run --release`
-after it) has not been made; `signoff run --release` on the same two layouts
-in the build folder gives SIGNOFF PASS at both levels. Records: `runs/tile_route_6.rst` and
+timing and the Liberty check, below). `make signoff` on a clean checkout of
+a287424 (`release-run-1`, `runs/release_run_1.rst`) rebuilt both layouts
+byte for byte; the tile passed, and the top failed only its `rebuilt` check,
+on the order of two arcs in its typical view. Commit 746e6e5 puts the
+hand-off views' arcs in a fixed order, and the top's sign-off on a clean
+checkout of it, with the clean run's layouts, gave SIGNOFF PASS (32 checks)
+(`release-run-1b`). The release run of version 1.0 (`signoff run --release`
+after a whole `make signoff`) has not been made; `signoff run --release` on
+the two signed-off layouts in the build folder gives SIGNOFF PASS at both
+levels. Records: `runs/tile_route_6.rst` and
 `runs/top_route_5.rst`; every run is listed in `runs/runs.rst`.
 
 | Target (specification) | Limit | Result | Run | Commit |
@@ -105,8 +111,9 @@ Open (each is in `signoff/pending`):
   tolerance of 25 ps.
 - The top's cell count (36,859 by the flow's count) is over the ceiling of
   34,000; `signoff`'s size check passes.
-- `make signoff` from a clean checkout and the release run of version 1.0
-  have not been made.
+- A whole `make signoff` from a clean checkout of the present commit, with
+  its project-check step, and the release run of version 1.0 have not been
+  made (`runs/release_run_1.rst` gives the runs that were).
 - Mutant survivors of the top's bench, which no port shows: a statistics
   forwarding carry and a spurious macro read, caught by
   `tests/unit/center/tb_stats.sv`, and a ring-writer stage flag, caught by
