@@ -84,5 +84,14 @@ set hold_margin_ns 0.05
 # here; a small margin covers the detours that detailed routing makes beside the pins.
 set route_setup_margin_ns 0.1
 
+# No one-drive buffer in the tile's repairs. In flat timing of top-finish-4 the one path that
+# missed (-0.011 ns at slow in each tile, u_bank.active_templates[141] to
+# g_template[2].u_correlator.negate_count_re_q[4]) began with a sg13g2_buf_1 fan-out buffer
+# driving eight inputs over 0.1 pF at a slew of 0.65 ns, and its xnor chain carried slews of
+# 0.4 to 0.55 ns on. The standalone timer takes each input's capacitance at the top of its
+# range, and at such slews that cost the path 0.385 ns against sign-off's timer (+0.374 ns).
+# The tile held 1,651 sg13g2_buf_1 in tile-finish-8; sg13g2_buf_2 drives twice the current.
+set repair_dont_use {sg13g2_buf_1}
+
 # Layout files
 set macro_gds {}

@@ -119,6 +119,14 @@ set eco_wire_capacitance_factor 2.0
 # 320 fF at slow). sg13g2_buf_2 takes 600 fF.
 set repair_dont_use {sg13g2_buf_1}
 
+# Eight-drive buffers at the outputs. The hand-off views give each clock-to-output arc as a
+# table over the load up to 0.6 pF. With the stock sg13g2_buf_2 at every output, the top's own
+# timing read scan_out[0] and scan_out[19] up to 33.9 ps slower at 0.6 pF than its views did
+# (top-finish-4), where a two-drive buffer's delay rises by about 1.2 ns over the table; the
+# chip's load is not known, and an eight-drive buffer keeps that rise and the views' error
+# small at every load.
+set output_buffer_cell sg13g2_buf_8
+
 # Layout files
 set macro_gds [list $platform/gds/$sram.gds build/bce_tile/final.gds]
 

@@ -59,8 +59,14 @@ puts "place: released $released registers fixed at pins"
 # one to a scan_out port
 scan_stitch $scan_chains $scan_edge $scan_block_chain_flops
 
-# Put a buffer at every port, then repair slew, capacitance, fanout and setup
-buffer_ports
+# Put a buffer at every port, then repair slew, capacitance, fanout and setup. A level may
+# name the cell that drives its outputs (output_buffer_cell); else the smallest buffer left.
+if {[info exists output_buffer_cell]} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $output_buffer_cell
+} else {
+  buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
