@@ -5,6 +5,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+
+# Each level's stages run at a fixed thread count, since the placer and router give other
+# results at another count: tile-finish-8 and top-finish-4 ran at these
+TILE_THREADS ?= 6
+TOP_THREADS ?= 8
+LEVEL_THREADS_bce_tile := $(TILE_THREADS)
+LEVEL_THREADS_bce_top := $(TOP_THREADS)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -76,7 +83,7 @@ build/$(1)/finish.odb: build/$(1)/finish.stamp build/$(1)/eco.odb
 build/$(1)/%.odb:
 	@echo "$$*: $(1)"
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	BLOCK=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scripts/$$*.tcl \
+	BLOCK=$(1) THREADS=$(LEVEL_THREADS_$(1)) $(OPENROAD) -exit -no_init -threads $(LEVEL_THREADS_$(1)) flow/scripts/$$*.tcl \
 	  >build/$(1)/logs/$$*.log 2>&1 || { tail -20 build/$(1)/logs/$$*.log; exit 1; }
 
 $(2)-floorplan: build/$(1)/floorplan.odb

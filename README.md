@@ -165,4 +165,8 @@ in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in
 | `make pictures`, `make pictures-final` | Placed layout pictures of both levels, and pictures of their final GDS, into `runs/` |
 
 `build/` is a link to a folder outside the checkout, so every run starts from
-committed files. Runs in `runs/runs.rst` used `THREADS` as given there.
+committed files. Each level's stages run at a fixed thread count, since the
+placer and router give other layouts at another: `TILE_THREADS` (6) and
+`TOP_THREADS` (8) in the Makefile. `THREADS` (4) sets the checks and views,
+whose results do not depend on it. Earlier runs in `runs/runs.rst` used
+`THREADS` as given there.
