@@ -5,18 +5,18 @@ bce_tile,bench_full_start_ns,14913.7
 bce_tile,bench_idle_end_ns,407012
 bce_tile,bench_idle_start_ns,387014
 bce_tile,bench_segment_cycles,319
-bce_tile,cell_area_um2,295080
+bce_tile,cell_area_um2,297162
 bce_tile,core_area_um2,460821
 bce_tile,die_area_um2,472546
 bce_tile,excepted_endpoints,0
 bce_tile,exceptions,2
-bce_tile,hold_slack_ns,0.05155
+bce_tile,hold_slack_ns,0.053413
 bce_tile,period_ns,8.51
-bce_tile,power_mw,10.2666
-bce_tile,setup_slack_ns,0.109141
+bce_tile,power_mw,10.3532
+bce_tile,setup_slack_ns,0.176667
 bce_tile,synth_cells,20464
 bce_tile,timed_endpoints,6982
-bce_tile,wire_length_um,931065
+bce_tile,wire_length_um,935930
 bce_top,bench_engine_msps,94.3
 bce_top,bench_full_end_ns,169542
 bce_top,bench_full_start_ns,14913.7
