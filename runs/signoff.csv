@@ -23,16 +23,16 @@ bce_top,bench_full_start_ns,14913.7
 bce_top,bench_idle_end_ns,407012
 bce_top,bench_idle_start_ns,387014
 bce_top,bench_segment_cycles,319
-bce_top,cell_area_um2,893904
+bce_top,cell_area_um2,903912
 bce_top,core_area_um2,7.17461e+06
 bce_top,die_area_um2,7.26617e+06
 bce_top,excepted_endpoints,338
 bce_top,exceptions,10
-bce_top,hold_slack_ns,0.048473
+bce_top,hold_slack_ns,0.048333
 bce_top,max_delays_ns,48.51
 bce_top,period_ns,8.51
-bce_top,power_mw,67.8968
-bce_top,setup_slack_ns,0.208133
+bce_top,power_mw,68.1216
+bce_top,setup_slack_ns,0.373586
 bce_top,synth_cells,36932
-bce_top,timed_endpoints,45745
-bce_top,wire_length_um,4.69803e+06
+bce_top,timed_endpoints,45743
+bce_top,wire_length_um,4.70379e+06
