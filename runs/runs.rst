@@ -830,3 +830,51 @@ clock-tree or earlier views and are not kept.
      - 36,859
      - 893,904
      - release_run_1.rst
+   * - tile-finish-9
+     - d463657
+     - bce_tile
+     - views (no ``sg13g2_buf_1`` in repairs)
+     - +0.177
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 19,512
+     - 297,162
+     - tile_route_7.rst
+   * - tile-signoff-7
+     - 0a33c18
+     - bce_tile
+     - signoff --record (tile-finish-9): SIGNOFF PASS
+     - +0.177
+     - 0
+     - +0.053
+     - -
+     - 0
+     - 19,512
+     - 297,162
+     - tile_route_7.rst
+   * - top-finish-5
+     - 736b040
+     - bce_top
+     - finish (tile-finish-9 views, ``sg13g2_buf_8`` outputs)
+     - +0.374
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 36,732
+     - 903,910
+     - top_route_6.rst
+   * - top-signoff-5
+     - 274b862
+     - bce_top
+     - signoff --record (top-finish-5): SIGNOFF PASS
+     - +0.374
+     - 0
+     - +0.048
+     - -
+     - 0
+     - 36,732
+     - 903,910
+     - top_route_6.rst
