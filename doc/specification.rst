@@ -221,8 +221,8 @@ window register to the merged hit to 10 cycles, equal for every tile.
    * - Window register to merged hit
      - 9 cycles on every tile
      - Latency unit test (``make latency``, ``tests/unit/latency/run.sh``),
-       on the RTL of the four tiles and the center at commit a487ac4, with
-       the project checks on ``tile-finish-8`` and ``top-finish-4``
+       on the RTL of the four tiles and the center at commit 274b862, with
+       the project checks on ``tile-finish-9`` and ``top-finish-5``
 
 The four tiles are copies of one hardened block, so the latency is equal by
 construction. The test drives one matching window through each tile in turn
@@ -1008,7 +1008,7 @@ tile outlines unchanged, on the fixed core of 2,993.76 x 2,396.52 um
      - 48.23%
 
 ``top-floorplan-1`` gives the cell area of ``top-place-5`` again, from
-which the outline was fixed. The RTL built in ``top-finish-4`` has 7,465
+which the outline was fixed. The RTL built in ``top-finish-5`` has 7,465
 flops, and its floorplan stage starts at 674,612 um\ :sup:`2` of cells, 48.3%
 of the fixed core. ``make utilization-stages`` measures both levels of the
 final runs, computed as above:
@@ -1018,27 +1018,27 @@ final runs, computed as above:
    :widths: 28 24 24 24
 
    * - Stage
-     - Tile (``tile-finish-8``)
-     - Top (``top-finish-4``)
+     - Tile (``tile-finish-9``)
+     - Top (``top-finish-5``)
      - Starting target
    * - Floorplan
      - 57.7%
      - 48.3%
      - 58% and 48%
    * - Placed
-     - 60.4%
-     - 49.2%
+     - 60.9%
+     - 49.3%
      -
    * - Final layout
-     - 63.9%
-     - 51.3%
+     - 64.4%
+     - 51.4%
      -
 
-The cell area grows at placement by repair buffers, and most of the rest
-comes at the clock-tree stage from the tree and the timing repair after it.
-By the stage reports of ``top-finish-4``, the top has 742,278 um\ :sup:`2`
-placed, 879,374 um\ :sup:`2` after the tree and 893,904 um\ :sup:`2` in the
-final layout.
+The cell area grows at placement by the port and repair buffers, and after
+placement by the clock tree, hold repair and the timing repair of the later
+stages. In the same runs the tile's cells take 265,802, 280,492 and 296,863
+um\ :sup:`2` at the three stages, and the top's own cells 674,612, 743,675
+and 898,513 um\ :sup:`2`.
 
 
 Cell counts
@@ -1059,30 +1059,28 @@ Units).
      - Placed and routed
    * - Tile
      - 15,000
-     - 20,464, of which 18,091 without ABC's buffers and 1,518 flops
-       (``tile-finish-8``)
-     - 19,608 (``tile-finish-8``)
+     - 20,464, of which 1,518 flops (``tile-signoff-7``)
+     - 19,512 (``tile-finish-9``)
    * - Top's own cells
      - 17,000
-     - 36,932, of which 27,247 without ABC's buffers and 7,465 flops
-       (``top-finish-4``)
-     - 36,859 (``top-finish-4``)
+     - 36,932, of which 7,465 flops (``top-signoff-5``)
+     - 36,732 (``top-finish-5``)
    * - Four tiles and the top
      - 77,000
      - 4 x 20,464 + 36,932 = 118,788
-     - 4 x 19,608 + 36,859 = 115,291
+     - 4 x 19,512 + 36,732 = 114,780
 
-The top's synthesis counts leave out the four tile and six SRAM instances,
-which the flow's synthesis report includes (36,942 and 27,257). Sign-off
-gives the same counts (``synth_cells`` 20,464 in ``tile-signoff-6`` and
-36,932 in ``top-signoff-4``).
+The synthesis counts are sign-off's (``synth_cells``) on the synthesized
+netlists of the two runs, and the routed counts are those of ``make
+cell-groups`` below. The top's counts leave out the four tile and six SRAM
+instances, which the flow's synthesis report includes.
 
 The locked sign-off limits plan 30,000 cells for the tile and 34,000 for the
-top's own, twice the estimates. The routed top has 36,859 cells by the
-flow's count, over that ceiling of 34,000. Sign-off's size check counts
-the synthesized netlist with buffers and tie cells set aside and allows 1.5
-times the plan. It passes on both levels, with 16,950 cells in the tile
-(``tile-signoff-6``) and 23,933 at the top (``top-signoff-4``).
+top's own, twice the estimates. The routed top has 36,732 cells, over that
+ceiling of 34,000. Sign-off's size check counts the synthesized netlist
+with buffers and tie cells set aside and allows 1.5 times the plan. It
+passes on both levels, with 16,950 cells in the tile (``tile-signoff-7``)
+and 23,933 at the top (``top-signoff-5``).
 
 The routed cells fall into the groups below. The table is the output of
 ``make cell-groups`` (``scripts/cell_groups.tcl``) on the two final layouts.
@@ -1095,38 +1093,38 @@ it. Fill and decap cells and the tile and SRAM instances are not counted.
    :widths: 52 24 24
 
    * - Cells
-     - Tile (``tile-finish-8``)
-     - Top (``top-finish-4``)
+     - Tile (``tile-finish-9``)
+     - Top (``top-finish-5``)
    * - Scan flops
      - 1,518
      - 7,465
    * - Clock gates
      - 3
-     - 166
+     - 165
    * - Clock tree buffers, inverters and delay cells
-     - 366
-     - 4,157
+     - 361
+     - 4,102
    * - Hold buffers
-     - 338
-     - 191
+     - 372
+     - 106
    * - Port buffers
      - 519
      - 253
    * - Buffers of timing and electrical repair
-     - 1,220
-     - 5,680
+     - 1,112
+     - 5,643
    * - Other buffers and inverters
      - 566
-     - 1,917
+     - 1,935
    * - Logic (XOR and XNOR among them)
      - 14,863 (4,375)
      - 15,647 (958)
    * - Tie cells and antenna diodes
-     - 215
-     - 1,383
+     - 198
+     - 1,416
    * - Total
-     - 19,608
-     - 36,859
+     - 19,512
+     - 36,732
 
 The counts differ from the estimates for these reasons:
 
@@ -1137,34 +1135,40 @@ The counts differ from the estimates for these reasons:
   (0.45 mm\ :sup:`2`).
 - The kit has no full-adder cell, so the adder trees of the tile are built
   from XOR, XNOR and majority gates. The tile's area is close to its
-  estimate (295,080 um\ :sup:`2` in ``tile-finish-8`` against
+  estimate (297,162 um\ :sup:`2` in ``tile-signoff-7`` against
   0.30 mm\ :sup:`2`), but its cells are smaller on average (15 um\
   :sup:`2` against 20 um\ :sup:`2`), so there are more of them.
-- ABC's speed script adds buffers in synthesis (2,373 in the tile, 9,685 at
-  the top, in ``tile-finish-8`` and ``top-finish-4``), which the floorplan
-  stage removes. Repair then buffers the nets
-  again for fanout, slew, capacitance and timing, and the flow buffers the
-  ports.
-- The clock trees and hold repair add 704 cells to the tile and 4,348 to the
+- ABC's speed script adds buffers in synthesis, which the floorplan stage
+  removes. With buffers and tie cells set aside, sign-off's size check
+  counts 16,950 of the tile's 20,464 synthesized cells and 23,933 of the
+  top's 36,932. Repair then buffers the nets again for fanout, slew,
+  capacitance and timing, and the flow buffers the ports. No repair at
+  either level uses the one-drive buffer ``sg13g2_buf_1``, and the top's
+  outputs are driven by eight-drive buffers (``sg13g2_buf_8``).
+- The clock trees and hold repair add 733 cells to the tile and 4,208 to the
   top. The top's tree is the distribution described in Clock trees, with
   its trunk, region buffers and delay pads, and its 94 clock gates are
-  cloned to 166 where their registers spread.
-- In the tile, 442 of the 1,220 repair buffers drive the active template
-  bank's outputs, which steer the terms of every tap, 263 drive
-  ``scan_en`` and 188 the correlator sums. At the top, 1,309 of the 5,680
-  drive ``scan_en`` and 621 the window register's taps, which cross the
-  center column to all four tiles. These counts come from one trace of
-  each repair buffer of the final netlists of ``tile-finish-8`` and
-  ``top-finish-4`` back to the register or port that drives its net; no
-  project check repeats that trace.
+  cloned to 165 where their registers spread.
+- Most repair buffers serve a few wide nets. In the earlier layouts
+  ``tile-finish-8`` and ``top-finish-4``, 442 of the tile's 1,220 repair
+  buffers drove the active template bank's outputs, which steer the terms
+  of every tap, 263 drove ``scan_en`` and 188 the correlator sums. At the
+  top, 1,309 of the 5,680 drove ``scan_en`` and 621 the window register's
+  taps, which cross the center column to all four tiles. These counts come
+  from one trace of each repair buffer back to the register or port that
+  drives its net. The trace was not repeated on the present layouts, and
+  no project check makes it.
 
 The floorplan stage gathers the tie pins on shared tie cells (1,137 pins on
-143 cells in ``tile-finish-8``, 3,306 on 424 in ``top-finish-4``). With the removal of ABC's
-buffers, this is why the routed tile has fewer cells than its synthesis.
-Plain synthesis of the tile on the typical library gave 13,722 cells at
-T = 3, near the estimate (see Units). The top's synthesis grew from 30,283
-cells in the flow's report (``top-floorplan-2``) to 36,942 in
-``top-finish-4``, mostly in ABC's buffers (3,344 against 9,685).
+143 cells in ``tile-finish-8``, 3,306 on 424 in ``top-finish-4``, the last
+runs in which they were counted). With the removal of ABC's buffers, this
+is why the routed tile has fewer cells than its synthesis. Plain synthesis
+of the tile on the typical library gave 13,722 cells at T = 3, near the
+estimate (see Units). The top's synthesis grew from 30,283 cells in the
+flow's report (``top-floorplan-2``) to 36,942 in ``top-finish-4``, mostly in
+ABC's buffers (3,344 against 9,685). Sign-off counts as many synthesized
+cells in those runs as in the present ones (20,464 in ``tile-signoff-6``
+and ``tile-signoff-7``, 36,932 in ``top-signoff-4`` and ``top-signoff-5``).
 
 
 Floorplan
@@ -1272,15 +1276,16 @@ height less two SRAM heights and two halos, 2,396.52 - 2 x (191.3 + 10) =
 
 The budgets are the cell areas that each region held in ``top-finish-2``,
 before the clock tree, hold and repair buffers, and they add to 720,000 um\
-:sup:`2`. In ``top-finish-4`` the top's own cells take 742,278 um\ :sup:`2`
-at placement and 893,904 um\ :sup:`2` in the final layout. The gaps of about
-160 um between the SRAMs of a row also hold rows, which the table leaves out.
+:sup:`2`. In ``top-finish-5`` the top's own cells take 743,675 um\ :sup:`2`
+at placement and 898,513 um\ :sup:`2` in the final layout (``make
+utilization-stages``). The gaps of about 160 um between the SRAMs of a row
+also hold rows, which the table leaves out.
 The top is placed at a target density of 0.55, which leaves room to legalize
 the buffers of the clock tree and of hold repair beside the registers.
 
 No project check measures the utilization of each region on its own. For the
-whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.2%
-placed and 51.3% in the final layout of ``top-finish-4``, counted with the
+whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.3%
+placed and 51.4% in the final layout of ``top-finish-5``, counted with the
 SRAMs and the tile outlines (see RTL freeze). ``make check-floorplan-all``
 finds no cell inside a macro halo in that layout.
 
@@ -1292,7 +1297,7 @@ in the east column (MY north, R180 south), so each copy faces the center
 column with its east edge. The channel between the two tiles of a column
 is plain routing, 40 um wide, and its rows are taken out, so no cell is
 placed there. ``make check-floorplan-all`` measures both channels of
-``top-finish-4`` at 40.3 um with no cell in them.
+``top-finish-5`` at 40.3 um with no cell in them.
 
 All signal pins of the tile are on its east edge, on Metal3, at least two
 tracks (0.84 um) apart. The flow spreads them evenly over the middle 70% of
@@ -1314,11 +1319,11 @@ Without the box this corner was filled to 37 to 101% of its area in 20 um
 squares at placement, and the router left 26 violations there after 2 h 19
 min (``tile-finish-6``). With it the squares held 16 to 96% (trial
 ``tile-s9-b``), and ``tile-finish-8`` routed with no violation in 18 minutes.
-The blockage must be soft. A blockage that is not soft also binds
-legalization, which moved every cell out of the box and crowded its edges,
-and global routing then stopped on congestion around it (trial
-``tile-s9-a``). Soft, it leaves the space to legalization, hold repair and
-the route stage's buffers.
+``tile-finish-9`` routed with no violation as well. The blockage must be
+soft. A blockage that is not soft also binds legalization, which moved
+every cell out of the box and crowded its edges, and global routing then
+stopped on congestion around it (trial ``tile-s9-a``). Soft, it leaves the
+space to legalization, hold repair and the route stage's buffers.
 
 The tile's input and output registers sit at its pins, so inside the tile
 the window and metric paths are short. The port budgets of the tile give the
@@ -1333,24 +1338,26 @@ Layout
 
 You can draw both pictures again from the final GDS with ``make
 pictures-final``. Both layouts were built by make in the project's
-persistent build folder, and sign-off gives SIGNOFF PASS on each
-(``tile-signoff-6`` and ``top-signoff-4``). No ``make signoff`` from a clean
-checkout and no release run of sign-off have been made yet, so version 1.0
-is not released.
+persistent build folder, ``tile-finish-9`` at commit d463657 and
+``top-finish-5`` at commit 736b040, and each level's inputs there are those
+of commit 274b862. Sign-off gives SIGNOFF PASS on each (``tile-signoff-7``
+and ``top-signoff-5``). No ``make signoff`` from a clean checkout and no
+release run of sign-off have been completed on these layouts, so version
+1.0 is not released.
 
 .. figure:: ../runs/bce_top_final.png
    :width: 600px
    :alt: Routed top: feeder and statistics SRAMs along the north and south
          edges, the four tiles around the center column
 
-   The routed top of ``top-finish-4``, with the strips of 100, 924 and
+   The routed top of ``top-finish-5``, with the strips of 100, 924 and
    596 um.
 
 .. figure:: ../runs/bce_tile_final.png
    :width: 450px
    :alt: Routed tile, square, with its pins along the east edge
 
-   The routed tile of ``tile-finish-8``, as placed for tile 0, with its pins
+   The routed tile of ``tile-finish-9``, as placed for tile 0, with its pins
    on the east edge.
 
 Statistics sequencer
@@ -1394,7 +1401,7 @@ register through no more than a few gates: the operation fields, the slot
 phase and the sweep address out to the macro, and the result register back
 to the output FIFO and the host record latch, selected by the macro bit of
 the key. Sign-off's setup check on the routed top is the test of these
-budgets, and ``top-signoff-4`` passes it with a worst setup slack of +0.208 ns
+budgets, and ``top-signoff-5`` passes it with a worst setup slack of +0.374 ns
 at the slow corner over the whole top.
 
 Routing
@@ -1495,9 +1502,8 @@ In the tile, the root gate and the two template-bank gates are placed about
 them is built by the tree builder, with clusters of at most eight sinks
 because the kit's fanout limit of eight binds the clock too, and with
 buffers at most 100 um apart. The flow offers the builder buffers of four
-and eight drives and a root buffer of sixteen. The 366 tree cells of
-``tile-finish-8`` are 294 buffers of eight drives and 72 of sixteen, and
-none of four.
+and eight drives and a root buffer of sixteen. The tree of
+``tile-finish-9`` has 361 cells (see Cell counts).
 
 At the top, the flow builds the ``core_clk`` distribution from the
 floorplan. The tiles block Metal1 to Metal4, and a net taken round a tile
@@ -1544,7 +1550,7 @@ port skew is the largest distance of a port register's clock from that
 mean, in ``func`` mode. The spread is the latest register arrival less the
 earliest. The tile's insertion delay includes its root gate.
 
-.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-8``
+.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-9``
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -1554,29 +1560,30 @@ earliest. The tile's insertion delay includes its root gate.
      - Fast
      - Run
    * - Insertion delay
-     - 1.463 ns
-     - 0.922 ns
-     - 0.617 ns
-     - ``tile-signoff-6``
+     - 1.470 ns
+     - 0.926 ns
+     - 0.620 ns
+     - ``tile-signoff-7``
    * - Port skew (limit 0.3 ns)
-     - 0.125 ns
-     - 0.079 ns
-     - 0.053 ns
-     - ``tile-signoff-6``
+     - 0.129 ns
+     - 0.080 ns
+     - 0.054 ns
+     - ``tile-signoff-7``
    * - Clock pin slew (limit 150 ps)
      -
-     - 51.2 ps
+     - 70.7 ps
      -
-     - ``tile-signoff-6``
+     - ``tile-signoff-7``
 
 ``make clock-table`` measures the top's tree after the clock-tree stage, on
 placement's wire estimate, and on the final layout, on the flow's extracted
-parasitics. The figures below are from ``top-finish-4``. A tile's registers
-are counted at the tile's clock pin plus the insertion delay of its view,
-and an SRAM's lead is the mean arrival of the registers at its pins less
-that of its clock pin.
+parasitics. The figures below are from ``top-finish-5``. The table gives
+the median register arrival as the insertion delay, where sign-off gives
+the mean. A tile's registers are counted at the tile's clock pin plus the
+insertion delay of its view, and an SRAM's lead is the mean arrival of the
+registers at its pins less that of its clock pin.
 
-.. list-table:: Top, ``make clock-table`` on ``top-finish-4``
+.. list-table:: Top, ``make clock-table`` on ``top-finish-5``
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -1585,46 +1592,46 @@ that of its clock pin.
      - Tree, fast
      - Routed, slow
      - Routed, fast
-   * - ``core_clk`` insertion delay (7,378 registers)
-     - 3.506 ns
-     - 1.467 ns
-     - 3.468 ns
-     - 1.526 ns
+   * - ``core_clk`` insertion delay (median of 7,378 registers)
+     - 3.533 ns
+     - 1.478 ns
+     - 3.524 ns
+     - 1.558 ns
    * - ``core_clk`` spread
-     - 0.261 ns
+     - 0.223 ns
      - 0.109 ns
-     - 0.450 ns
-     - 0.181 ns
-   * - ``reg_clk`` insertion delay (87 registers)
-     - 0.737 ns
-     - 0.307 ns
-     - 0.760 ns
-     - 0.320 ns
+     - 0.481 ns
+     - 0.212 ns
+   * - ``reg_clk`` insertion delay (median of 87 registers)
+     - 0.759 ns
+     - 0.314 ns
+     - 0.816 ns
+     - 0.340 ns
    * - ``reg_clk`` spread
-     - 0.088 ns
-     - 0.032 ns
-     - 0.140 ns
-     - 0.050 ns
+     - 0.103 ns
+     - 0.039 ns
+     - 0.168 ns
+     - 0.059 ns
    * - Tile registers against the ``core_clk`` mean
-     - +0.069 to +0.082 ns
-     - +0.050 to +0.061 ns
-     - 0.000 to +0.009 ns
-     - -0.013 to -0.004 ns
+     - +0.030 to +0.041 ns
+     - +0.032 to +0.041 ns
+     - -0.078 to -0.070 ns
+     - -0.052 to -0.045 ns
    * - SRAM lead
-     - 0.946 to 1.053 ns
-     - 0.376 to 0.443 ns
-     - 0.938 to 1.072 ns
-     - 0.410 to 0.493 ns
+     - 0.977 to 1.062 ns
+     - 0.417 to 0.457 ns
+     - 0.929 to 1.076 ns
+     - 0.421 to 0.470 ns
    * - Worst clock pin slew (150 ps limit, no pin over)
-     - 122.1 ps
-     - 77.0 ps
-     - 71.2 ps
-     - 34.1 ps
+     - 149.3 ps
+     - 99.7 ps
+     - 110.5 ps
+     - 41.6 ps
 
 Sign-off measures the same layout on its own extraction, at all three
 corners:
 
-.. list-table:: Top, sign-off of ``top-finish-4`` (``top-signoff-4``)
+.. list-table:: Top, sign-off of ``top-finish-5`` (``top-signoff-5``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1634,35 +1641,35 @@ corners:
      - Fast
      - Limit
    * - ``core_clk`` insertion delay
-     - 3.302 ns
-     - 2.115 ns
-     - 1.453 ns
+     - 3.342 ns
+     - 2.143 ns
+     - 1.475 ns
      -
    * - ``core_clk`` port skew, 552 port registers
-     - 0.198 ns
-     - 0.116 ns
-     - 0.068 ns
+     - 0.158 ns
+     - 0.094 ns
+     - 0.055 ns
      - 0.5 ns
    * - ``reg_clk`` insertion delay
-     - 0.724 ns
-     - 0.459 ns
-     - 0.305 ns
+     - 0.750 ns
+     - 0.474 ns
+     - 0.314 ns
      -
    * - ``reg_clk`` port skew, 86 port registers
-     - 0.067 ns
-     - 0.040 ns
-     - 0.026 ns
+     - 0.083 ns
+     - 0.051 ns
+     - 0.034 ns
      - 0.6 ns
    * - Clock pin slew, 7,465 pins
      -
-     - 47.7 ps
+     - 54.8 ps
      -
      - 150 ps
 
 Sign-off's mean arrivals at the top lie 0.17 ns below the clock table's at
 the slow corner and 0.07 ns below at the fast one. The two use different
 extractions, and the difference was not examined further. The routed SRAMs
-lead their registers by 0.94 to 1.07 ns at the slow corner, close to the
+lead their registers by 0.93 to 1.08 ns at the slow corner, close to the
 1.0 ns that the tree is built for. Sign-off checks the clock pin slew only at
 the typical corner, and the clock table gives the slow and fast corners, so
 every corner of the top's final layout is measured against the 150 ps limit.
@@ -1692,11 +1699,12 @@ A tile chain holds 379 or 380 flops. The top shares its own ``core_clk``
 flops among the 23 ``core_clk`` chains so that every whole chain, tile part
 included, holds about 585 flops. That is 13,450 ``core_clk`` flops in all,
 6,072 in the four tiles and 7,378 in the top (its 7,465 flops in
-``top-finish-4`` less the 87 of the ``reg_clk`` chain). ``make
-scan-shift-top`` shifts through every chain of ``top-finish-4`` and finds
-the 23 ``core_clk`` chains 584 to 586 flops long. The scan outputs
-are tied to 0 in the RTL, and the flow stitches the chains after global
-placement.
+``top-finish-5`` less the 87 of the ``reg_clk`` chain). ``make
+check-floorplan-all`` finds the 23 ``core_clk`` chains of ``top-finish-5``
+585 to 586 flops long, 16 of them through a tile chain, and ``make
+scan-shift-top`` shifts through every chain of that layout and passes. The
+scan outputs are tied to 0 in the RTL, and the flow stitches the chains
+after global placement.
 
 
 Power
@@ -1792,28 +1800,27 @@ and adds the worst drops of the two levels on each rail. You run it with
      - Limit
      - Run
    * - Tile
-     - 0.051%
-     - 0.054%
+     - 0.067%
+     - 0.074%
      - 1.5%
-     - ``tile-signoff-6``
+     - ``tile-signoff-7``
    * - Top
-     - 0.092%
-     - 0.099%
+     - 0.090%
+     - 0.090%
      - 1.5%
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - Tile and top, summed
-     - 0.951%
-     - 0.622%
+     - 0.850%
+     - 0.590%
      - 3%
-     - ``make ir-sum`` on ``top-finish-4`` with ``tile-finish-8``
+     - ``make ir-sum`` on ``top-finish-5`` with ``tile-finish-9``
 
 The sum is larger than the two sign-off figures because the script takes
 the slow corner's Liberty and 0.2 transitions a cycle on every data net. A
-tile then draws 18.40 mW, against sign-off's 10.27 mW, and the top's own
-cells 129.0 mW. The script finds 0.154% (VDD) and 0.227% (VSS) in the tile
-and 0.797% and 0.395% at the top. Sign-off's worst points at the top lie
-beside the clock root in the center column (1.10 mV on VDD, 1.18 mV on
-VSS).
+tile then draws 18.50 mW, against sign-off's 10.35 mW, and the top's own
+cells 129.0 mW. The script finds 0.213% (VDD) and 0.309% (VSS) in the tile
+and 0.637% and 0.281% at the top. Sign-off's worst points at the top lie in
+the center column on the line of the tile channels (1.08 mV on each rail).
 
 Idle power
 ----------
@@ -1835,22 +1842,22 @@ estimate from the kit's SRAM model). You run it with ``make idle-power``.
      - Power
      - Run
    * - Full load, 14,913.7 to 169,541.5 ns of the workload
-     - 68.93 mW
-     - ``make idle-power`` on ``top-finish-4`` with ``tile-finish-8``
+     - 69.16 mW
+     - ``make idle-power`` on ``top-finish-5`` with ``tile-finish-9``
    * - Idle, 387,013.7 to 407,012.0 ns of the workload
-     - 7.01 mW
+     - 7.04 mW
      - same
    * - Idle against full load (limit 15%)
      - 10.18%
      - same
    * - Full load, tile, at sign-off
-     - 10.27 mW
-     - ``tile-signoff-6``
+     - 10.35 mW
+     - ``tile-signoff-7``
    * - Full load, top with its four tiles and the SRAMs, at sign-off
-     - 67.90 mW
-     - ``top-signoff-4``
+     - 68.12 mW
+     - ``top-signoff-5``
 
-Sign-off's figure for the top counts each tile with the 10.27 mW of its own
+Sign-off's figure for the top counts each tile with the 10.35 mW of its own
 run and the SRAMs by the kit's model, so its SRAM part is an estimate. The
 idle figure rests on the clock gates (see Clock gates). While no window
 is in a tile, its root gate stops the pipeline clock, and the top's unit
