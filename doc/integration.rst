@@ -12,16 +12,17 @@ SRAMs line the north and south edges. The block runs on ``core_clk``
 and draws nothing on TopMetal2, which is left to the chip. What the ports
 and registers do is specified in the Obelisk-BCE interface.
 
-Both levels pass sign-off in their latest runs, ``tile-signoff-6`` on layout
-``tile-finish-8`` and ``top-signoff-4`` on layout ``top-finish-4``, each with
-the verdict SIGNOFF PASS. The block is not released yet: these runs were
-made in the project's build folder, and no ``make signoff`` from a clean
-checkout and no release run have completed. Two of the project's own
-checks also fail on these layouts (see Open items). Each section keeps the
-figures that a layout, sign-off or check run measures in one table, with the
-run that made each figure, and the release run replaces those tables. Sizes,
-budgets and rules outside these tables are fixed by the specification and the
-constraints.
+Both levels pass sign-off in their latest runs, ``tile-signoff-7`` on layout
+``tile-finish-9`` and ``top-signoff-5`` on layout ``top-finish-5``, each with
+the verdict SIGNOFF PASS. These runs were made in the project's build folder.
+The release run, ``release-run-2``, builds both levels again from a clean
+checkout of commit 274b862 with ``make signoff`` and ``make handoff`` and
+then runs ``signoff run --release`` on each level. Its outcome is recorded
+in the Obelisk-BCE release notes. One of the project's own checks fails on
+these layouts (see Open items). Each section keeps the figures that a
+layout, sign-off or check run measures in one table, with the run that made
+each figure. Sizes, budgets and rules outside these tables are fixed by the
+specification and the constraints.
 
 
 Outline and pins
@@ -45,15 +46,16 @@ them.
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 south edge, at least two routing tracks apart. The bits of a bus are not in
 bit order along the edge, so take the position of each bit from the
-abstract. Every output is driven by an ``sg13g2_buf_2`` inside the block
+abstract. Every output is driven by an ``sg13g2_buf_8`` inside the block
 and is timed into a load of 30 fF, and every input is timed from an
-``sg13g2_buf_4``. An output that runs far on the chip needs a buffer of yours
-near the pin. The pins ``s_axis_tdata[63:60]`` lead to nothing inside the
+``sg13g2_buf_4``. The timing views are accurate near that load. If you load
+an output much more heavily, allow for the wire inside the block as given in
+Timing views. The pins ``s_axis_tdata[63:60]`` lead to nothing inside the
 block, because bits 63:60 of a beat are ignored.
 
 The table below is written by ``scripts/pin_table.py`` from the DEF of the
 finished top (``make pin-table PIN_RUN=NAME``, which reads
-``build/bce_top/final.def``), and the release run writes it again.
+``build/bce_top/final.def``), here from ``top-finish-5``.
 
 .. include:: integration_pins.rst
 
@@ -87,26 +89,26 @@ over the block on every layer and check density with the block in place.
      - Value
      - Run
    * - Static IR drop of the top, VDD and VSS (limit 1.5%)
-     - 0.092% and 0.099%
-     - ``top-signoff-4``
+     - 0.090% and 0.090%
+     - ``top-signoff-5``
    * - Static IR drop of the tile, VDD and VSS (limit 1.5%)
-     - 0.051% and 0.054%
-     - ``tile-signoff-6``
+     - 0.067% and 0.074%
+     - ``tile-signoff-7``
    * - Static IR drop summed over the levels, VDD and VSS, slow corner,
        data nets at 0.2 transitions a cycle (limit 3%)
-     - 0.951% and 0.622%, with 129.00 mW in the top and 18.40 mW in each
+     - 0.850% and 0.590%, with 129.00 mW in the top and 18.50 mW in each
        tile
-     - ``make ir-sum`` on ``top-finish-4`` and ``tile-finish-8``
+     - ``make ir-sum`` on ``top-finish-5`` and ``tile-finish-9``
    * - Power at full load, 16-carrier workload, typical corner
-     - 67.90 mW: 26.54 mW in the top's own cells, 41.07 mW in the four
-       tiles (10.27 mW each), about 0.29 mW in the six SRAMs
-     - ``top-signoff-4``, tiles from ``tile-signoff-6``
+     - 68.12 mW: 26.41 mW in the top's own cells, 41.41 mW in the four
+       tiles (10.35 mW each), about 0.3 mW in the six SRAMs
+     - ``top-signoff-5``, tiles from ``tile-signoff-7``
    * - Idle standard-cell power against full load (limit 15%)
-     - 7.01 mW against 68.93 mW, 10.18%
-     - ``make idle-power`` on ``top-finish-4`` and ``tile-finish-8``
+     - 7.04 mW against 69.16 mW, 10.18%
+     - ``make idle-power`` on ``top-finish-5`` and ``tile-finish-9``
    * - Shapes on TopMetal2
      - none in either level's GDS
-     - ``make topmetal2`` on ``top-finish-4`` and ``tile-finish-8``
+     - ``make topmetal2`` on ``top-finish-5`` and ``tile-finish-9``
 
 
 Clocks
@@ -144,10 +146,10 @@ Every port budget counts from the clock at the block's registers, at the
 mean arrival of that clock's tree. Treat each clock pin as a sink with that
 insertion delay, so that your registers that talk to the block are clocked
 with the block's registers. In the hand-off SDC each port delay refers to
-one register clock pin near that mean (``-reference_pin``), which is
-``u_stats.fifo_entry[249]`` for ``core_clk`` and
-``u_reg_cdc.capture_wdata[24]`` for ``reg_clk``. The timing views of the
-block give the whole spread of each tree as the ``min_clock_tree_path`` and
+one register clock pin near that mean (``-reference_pin``). That pin is
+picked from the extracted tree when ``make handoff`` writes the SDC, so take
+it from the SDC that you receive. The timing views of the block give the
+whole spread of each tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of its clock pin. Port skew is the largest
 distance of a port register's clock from the mean, and it eats into the
 budgets from the block's side.
@@ -156,10 +158,11 @@ Each tile's pipeline registers hang below a clock gate at the tile's clock
 pin, the root gate, which stops them while no window is in the tile. The two
 template-bank gates sit beside it on the same pin. These gates add to the
 tile's insertion delay, so the top's tree reaches each tile's clock pin
-earlier by that delay, and the tile registers are clocked with the top's
-registers that face them. The tiles are inside the block, so your tree sees
-only ``core_clk``. Every clock gate takes ``scan_en`` as its test enable, so
-all gated clocks run while you shift.
+earlier by that delay, and the tile registers are clocked within 0.08 ns of
+the mean of the top's ``core_clk`` registers (last row of the table below).
+The tiles are inside the block, so your tree sees only ``core_clk``. Every
+clock gate takes ``scan_en`` as its test enable, so all gated clocks run
+while you shift.
 
 The insertion delays and port skews below are sign-off's, midway between the
 early and late arrival. The earliest and latest register and the tile rows
@@ -177,69 +180,69 @@ slow and fast corners only.
      - Fast
      - Run
    * - ``core_clk`` insertion delay, mean over its registers
-     - 3.302 ns
-     - 2.115 ns
-     - 1.453 ns
-     - ``top-signoff-4``
+     - 3.342 ns
+     - 2.143 ns
+     - 1.475 ns
+     - ``top-signoff-5``
    * - ``core_clk`` late arrival, earliest to latest of the top's 7,378
        registers
-     - 3.242 to 3.692 ns
+     - 3.263 to 3.744 ns
      - not measured
-     - 1.446 to 1.627 ns
-     - ``make clock-table`` on ``top-finish-4``
+     - 1.452 to 1.664 ns
+     - ``make clock-table`` on ``top-finish-5``
    * - ``core_clk`` port skew, ``func`` (sign-off's limit 0.5 ns)
-     - 0.198 ns
-     - 0.116 ns
-     - 0.068 ns
-     - ``top-signoff-4``
+     - 0.158 ns
+     - 0.094 ns
+     - 0.055 ns
+     - ``top-signoff-5``
    * - ``core_clk`` port skew, ``shift`` (sign-off's limit 1.2 ns)
-     - 0.215 ns
-     - 0.128 ns
-     - 0.097 ns
-     - ``top-signoff-4``
+     - 0.235 ns
+     - 0.152 ns
+     - 0.109 ns
+     - ``top-signoff-5``
    * - ``reg_clk`` insertion delay, mean over its registers
-     - 0.724 ns
-     - 0.459 ns
-     - 0.305 ns
-     - ``top-signoff-4``
+     - 0.750 ns
+     - 0.474 ns
+     - 0.314 ns
+     - ``top-signoff-5``
    * - ``reg_clk`` late arrival, earliest to latest of its 87 registers
-     - 0.690 to 0.830 ns
+     - 0.700 to 0.868 ns
      - not measured
-     - 0.293 to 0.343 ns
-     - ``make clock-table`` on ``top-finish-4``
+     - 0.295 to 0.354 ns
+     - ``make clock-table`` on ``top-finish-5``
    * - ``reg_clk`` port skew, ``func`` (sign-off's limit 0.6 ns)
-     - 0.067 ns
-     - 0.040 ns
-     - 0.026 ns
-     - ``top-signoff-4``
+     - 0.083 ns
+     - 0.051 ns
+     - 0.034 ns
+     - ``top-signoff-5``
    * - Input capacitance of ``core_clk`` and ``reg_clk``
-     - 18.5 fF, 20.1 fF
-     - 19.3 fF, 20.7 fF
-     - 20.4 fF, 21.6 fF
-     - views of ``top-finish-4``
+     - 18.5 fF, 23.0 fF
+     - 19.3 fF, 23.3 fF
+     - 20.4 fF, 23.9 fF
+     - views of ``top-finish-5``
    * - Tile insertion delay, root gate included, mean over its registers
-     - 1.463 ns
-     - 0.922 ns
-     - 0.617 ns
-     - ``tile-signoff-6``
+     - 1.470 ns
+     - 0.926 ns
+     - 0.620 ns
+     - ``tile-signoff-7``
    * - Tile port skew (sign-off's limit 0.3 ns)
-     - 0.125 ns
-     - 0.079 ns
-     - 0.053 ns
-     - ``tile-signoff-6``
+     - 0.129 ns
+     - 0.080 ns
+     - 0.054 ns
+     - ``tile-signoff-7``
    * - Late arrival at the four tile clock pins
-     - 2.033 to 2.042 ns
+     - 2.003 to 2.011 ns
      - not measured
-     - 0.897 to 0.906 ns
-     - ``make clock-table`` on ``top-finish-4``
+     - 0.887 to 0.894 ns
+     - ``make clock-table`` on ``top-finish-5``
    * - Tile registers (pin arrival and the tile's insertion delay) against
        the mean of the top's ``core_clk`` registers
-     - +0.000 to +0.009 ns
+     - -0.078 to -0.070 ns
      - not measured
-     - -0.013 to -0.004 ns
-     - ``make clock-table`` on ``top-finish-4``
+     - -0.052 to -0.045 ns
+     - ``make clock-table`` on ``top-finish-5``
 
-The views of ``top-finish-4`` are the abstract and timing views that the
+The views of ``top-finish-5`` are the abstract and timing views that the
 flow's view stage (``flow/scripts/views.tcl``, as ``make handoff`` runs it)
 writes from that run's database. The views committed under
 ``handoff/bce_top/`` are these files.
@@ -320,68 +323,39 @@ port's inputs. ``scan_en`` and ``test_mode`` are constant in each mode, so
 neither mode times a change of them, and the timing of that change is left
 to your test program.
 
-The table gives the block's worst slack on a path that starts or ends at
-each port, in ``func``, read from the timing data of the sign-off run. That
-data keeps the worst path to each endpoint, so the figure of an input is
-the worst over the endpoints whose worst path starts at it. Every port meets
-its budget.
+The table gives the worst slack that the sign-off run reports on a path that
+starts or ends at a port, in ``func``. The sign-off report names only the
+worst path of each kind of check at each corner, so each figure covers a
+group of ports. Where the worst path of a kind lies inside the block, the
+table gives its slack as a bound. At the typical and fast corners the
+block's worst setup path starts at ``hit_ready`` (+1.833 ns and +2.486 ns).
+Every port meets its budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 24 20 22
 
    * - Ports, ``func``
-     - Setup, slow
-     - Hold, fast
+     - Setup or recovery, slow
+     - Hold or removal, fast
      - Run
-   * - ``s_axis_tdata``, ``s_axis_tuser``
-     - +2.556 ns
-     - +0.089 ns
-     - ``top-signoff-4``
-   * - ``s_axis_tvalid``
-     - +2.023 ns
-     - +0.150 ns
-     - ``top-signoff-4``
-   * - ``s_axis_tready``
-     - +2.877 ns
-     - +0.414 ns
-     - ``top-signoff-4``
-   * - ``hit_data``
-     - +2.795 ns
-     - +0.179 ns
-     - ``top-signoff-4``
-   * - ``hit_valid``
-     - +2.694 ns
-     - +0.272 ns
-     - ``top-signoff-4``
-   * - ``hit_ready``
-     - +0.599 ns
-     - +0.110 ns
-     - ``top-signoff-4``
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
-     - +8.276 ns
-     - +0.051 ns
-     - ``top-signoff-4``
-   * - ``reg_ack``, ``reg_rdata``
-     - +8.831 ns
-     - +0.130 ns
-     - ``top-signoff-4``
-   * - ``reg_rst_n``, recovery and removal
-     - +8.641 ns
-     - +0.287 ns
-     - ``top-signoff-4``
-   * - ``core_rst_n``, recovery at its synchronizer
-     - +2.295 ns
+   * - Every output (worst: ``hit_valid`` for setup, ``reg_rdata[11]``
+       for hold)
+     - +2.704 ns
+     - +0.119 ns
+     - ``top-signoff-5``
+   * - Every input (worst for hold: ``reg_addr[5]``)
+     - at least +0.374 ns, the block's worst setup, which lies inside it
+     - +0.048 ns
+     - ``top-signoff-5``
+   * - ``core_rst_n`` at its reset synchronizer
+     - +2.227 ns
      - not checked
-     - ``top-signoff-4``
-   * - ``scan_in``
-     - +3.974 ns
-     - +0.141 ns
-     - ``top-signoff-4``
-   * - ``scan_out``
-     - +4.263 ns
-     - +0.168 ns
-     - ``top-signoff-4``
+     - ``top-signoff-5``
+   * - ``reg_rst_n`` at its reset synchronizer
+     - at least +2.227 ns
+     - +0.059 ns
+     - ``top-signoff-5``
 
 
 Timing views
@@ -394,12 +368,12 @@ derates, the uncertainty, the port delays and the port loads, which the view
 leaves out, and compares the view's arcs with the timer's figures. It takes
 six setup arcs, six hold arcs and six clock-to-output arcs of each view, the
 three largest of each kind and three spread over the rest, and reads the
-clock-to-output arcs at the first load above the pin's own capacitance and
-at the table's largest load. It allows 5 ps, and 25 ps at the largest load,
-because the view keeps the port net's wire delay at the net's own load and
-so leaves out the net's resistance into your load. It also confirms that
-neither level has a path from an input to an output, as the views have no
-combinational arc.
+clock-to-output arcs at the first load above the pin's own capacitance,
+which is the second load of every table here, and at the table's largest
+load. It allows 5 ps, and 25 ps at the largest load, because the view
+keeps the port net's wire delay at the net's own load and so leaves out the
+net's resistance into your load. It also confirms that neither level has a
+path from an input to an output, as the views have no combinational arc.
 
 .. list-table::
    :header-rows: 1
@@ -411,26 +385,50 @@ combinational arc.
    * - Setup and hold
      - 0.00 ps worst difference, passed
      - 0.00 ps worst difference, passed
-   * - Clock to output, first load
-     - 0.82 ps worst difference, passed
-     - 1.32 ps worst difference, passed
-   * - Clock to output, largest load (0.3 pF in the tile, 0.6 pF in the
+   * - Clock to output, second load (0.047 pF in the tile, 0.187 pF in
+       the top)
+     - 1.39 ps worst difference, passed
+     - 4.19 ps worst difference, passed
+   * - Clock to output, largest load (0.6 pF in the tile, 2.4 pF in the
        top, 25 ps allowed)
-     - 14.17 ps worst difference, passed
-     - 29.40 ps at slow, 33.58 ps at typical and 33.89 ps at fast, failed
-       on ``scan_out[0]`` and ``scan_out[19]``
+     - 30.33 ps at slow, 27.14 ps at typical and 25.84 ps at fast, failed
+       on ``scan_out[2]`` (slow, typical) and ``met_value[18]`` (fast)
+     - 207.99 ps at slow, 205.05 ps at typical and 198.49 ps at fast,
+       failed on 11 or 12 of the 12 compared at each corner, worst on
+       ``hit_data[0]``
    * - Input-to-output paths in the level
      - none
      - none
 
-The check ran as ``make check-liberty`` on the views of ``tile-finish-8``
-and ``top-finish-4`` and failed on the top. At 0.6 pF the top's view gives
-the clock-to-output delay of ``scan_out[0]`` and ``scan_out[19]`` up to 34
-ps earlier than the top's own timing. If you load a ``scan_out`` pin with
-several hundred femtofarads, allow 35 ps more on its clock-to-output than
-the view gives. The other outputs compared (``hit_data[0]``,
-``hit_data[40]``, ``reg_rdata[14]`` and ``scan_out[18]``) stay within 21 ps
-there.
+The check ran as ``make check-liberty`` on the views of ``tile-finish-9``
+and ``top-finish-5`` and failed on both levels, at the largest load only.
+At the second load of each table the views agree with the level's own
+timing within 1.4 ps in the tile and 4.2 ps in the top. At the largest load
+the level's own timing gives a later clock-to-output than the view, by up
+to 30.3 ps on the tile's outputs at 0.6 pF and 208.0 ps on the top's at
+2.4 pF. The difference grows with the load, and these tables reach further
+than the previous ones. The top's outputs are now driven by
+``sg13g2_buf_8`` cells, so its tables reach 2.4 pF, where they reached
+0.6 pF with the ``sg13g2_buf_2`` outputs of ``top-finish-4`` (33.9 ps
+there). The tile's tables reach 0.6 pF, where those of ``tile-finish-8``
+reached 0.3 pF.
+
+The difference was traced on four of the top's outputs. On three of them,
+``hit_data[0]`` (123.6 ohm), ``scan_out[18]`` (71.8 ohm) and
+``hit_data[40]`` (45.1 ohm), it is 0.70 to 0.73 x R x C at 2.4 pF, where R
+is the resistance of the wire and vias from the output buffer to the pin in
+the slow SPEF and C is the load. The views' arcs do not carry this term,
+because each view keeps the port net's delay at the net's own load.
+``reg_rdata[14]`` (163.3 ohm, 36.8 ps at 2.4 pF) does not fit the term,
+which would give far more there, and its difference is not explained. The
+other outputs compared and the tile's outputs were not traced.
+
+Treat the views as accurate at loads near the budgeted 30 fF. If an output
+drives a large load on the chip, add 0.7 x R x C to the view's
+clock-to-output, with R read from the port net in the level's delivered
+SPEF, or keep a margin of that size in the output's budget. Where you need
+the exact figure of a heavily loaded output, time the path with the level's
+delivered netlist and SPEF instead of its view.
 
 
 Resets
@@ -482,11 +480,12 @@ section Resets at the ports.
    * - Four-state simulation of the routed top, both resets at their
        minimum lengths
      - ``s_axis_tready``, ``hit_valid`` and ``reg_ack`` known at every
-       clock edge from the assertion of reset on (2,416 edges), passed
-     - ``make four-state`` on ``top-finish-4``
-   * - Removal of ``core_rst_n`` in ``shift``, slow and fast
-     - +0.179 ns and +0.081 ns
-     - ``top-signoff-4``
+       clock edge from the assertion of reset on, passed
+     - ``make four-state`` on ``top-finish-5``
+   * - Removal in ``shift``, worst of both resets, slow and fast
+     - +0.242 ns and +0.059 ns, both on ``reg_rst_n`` at its reset
+       synchronizer
+     - ``top-signoff-5``
 
 
 Scan and test
@@ -531,24 +530,24 @@ off in the SRAM wrapper, so the block offers no memory test through them.
      - Value
      - Run
    * - Length of chains 0 to 15
-     - 584 to 586 flops: a tile chain of 379 or 380, then 205 or 206 top
-       flops
-     - ``make scan-shift-top`` on ``top-finish-4``
+     - 585 or 586 flops: a tile chain of 379 or 380, then top flops
+     - ``make check-floorplan-all`` on ``top-finish-5``
    * - Length of chains 16 to 22
-     - 585 flops each
-     - ``make scan-shift-top`` on ``top-finish-4``
+     - 585 or 586 flops
+     - ``make check-floorplan-all`` on ``top-finish-5``
    * - Length of chain 23
      - 87 flops
-     - ``make scan-shift-top`` on ``top-finish-4``
+     - ``make check-floorplan-all`` on ``top-finish-5``
    * - Scan shift through all 24 chains, the tile netlist in each instance
-     - passed, 650 pattern bits a chain
-     - ``make scan-shift-top`` on ``top-finish-4``
-   * - Scan shift through the tile's own 4 chains (379 or 380 flops)
-     - passed, 444 pattern bits a chain
-     - ``make scan-shift`` on ``tile-finish-8``
+     - passed
+     - ``make scan-shift-top`` on ``top-finish-5``
+   * - Scan shift through the tile's own 4 chains (two of 380 flops, two
+       of 379)
+     - passed
+     - ``make scan-shift`` on ``tile-finish-9``
    * - Scan flops
      - 7,465 in the top, 1,518 in each tile
-     - ``top-signoff-4``, ``tile-signoff-6``
+     - ``top-signoff-5``, ``tile-signoff-7``
 
 
 Antenna at the ports
@@ -565,7 +564,7 @@ for each port.
 The abstract carries the antenna figures of every pin that leads to a cell:
 ``ANTENNAMODEL OXIDE1`` with the gate area (``ANTENNAGATEAREA``) of each
 input and the diffusion area (``ANTENNADIFFAREA``) of each output's
-``sg13g2_buf_2``, on Metal1, as in the pin table. Your antenna check can
+``sg13g2_buf_8``, on Metal1, as in the pin table. Your antenna check can
 therefore count the gates behind the pins. The four unused pins
 ``s_axis_tdata[63:60]`` carry no figure.
 
@@ -578,19 +577,18 @@ therefore count the gates behind the pins. The four unused pins
      - Run
    * - Nets that break an antenna rule in the top
      - none
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - Nets that break an antenna rule in the tile
      - none
-     - ``tile-signoff-6``
-   * - Antenna diodes placed in the top
-     - 959 (948 in the route stage, 11 in the ECO stage), none on a net at
-       a pin
-     - ``top-finish-4``
+     - ``tile-signoff-7``
+   * - Antenna diodes on a net at a pin of the top
+     - none
+     - pin table of ``top-finish-5``
    * - Pins with antenna figures in the abstract
-     - 17 inputs with 1.451 um\ :sup:`2`, 102 with 0.213 um\ :sup:`2`, 27
+     - 17 inputs with 1.451 um\ :sup:`2`, 100 with 0.213 um\ :sup:`2`, 29
        with 0.109 um\ :sup:`2` of gate, 123 outputs with
-       0.707 um\ :sup:`2` of diffusion
-     - views of ``top-finish-4``
+       2.827 um\ :sup:`2` of diffusion
+     - views of ``top-finish-5``
 
 
 Estimates
@@ -607,32 +605,33 @@ estimates.
    * - Figure
      - Rests on
      - Run
-   * - Slack of every path from or to an SRAM pin, among them the read
-       data at +1.836 ns and the macro inputs at +5.880 ns of setup slack at
-       the slow corner
+   * - Slack of every path from or to an SRAM pin, among them the block's
+       worst hold paths at the slow and typical corners, +0.114 ns and
+       +0.101 ns into SRAM data inputs
      - The kit's Liberty timing model of the macro at each corner
-     - ``top-signoff-4``
-   * - Hold at the SRAM inputs, +0.050 ns at the fast corner
+     - ``top-signoff-5``
+   * - Hold at the SRAM inputs at the fast corner, no less than the block's
+       worst hold there (+0.048 ns, on a register port input)
      - The kit's fast model, characterized at -55 C and read against the
        cells' fast corner at -40 C
-     - ``top-signoff-4``
-   * - SRAM power (about 0.29 mW at full load) and the SRAMs' share of the
+     - ``top-signoff-5``
+   * - SRAM power (about 0.3 mW at full load) and the SRAMs' share of the
        current in the IR-drop figures
      - The kit's Liberty power tables
-     - ``top-signoff-4``, ``make idle-power``, ``make ir-sum``
+     - ``top-signoff-5``, ``make idle-power``, ``make ir-sum``
    * - DRC and LVS inside the SRAMs
      - Not checked, since sign-off treats the macro as a black box and its
        layout is the kit's
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - The top's slack on paths through the tiles
      - Each tile's Liberty timing model. Flat timing across the hierarchy
        checks the same paths with the tile netlists, and finds at least
-       +2.161 ns of setup slack at the slow corner on every tile bus.
-     - ``top-signoff-4``, ``make flat-sta``
+       +2.333 ns of setup slack at the slow corner on every tile bus.
+     - ``top-signoff-5``, ``make flat-sta`` on ``top-finish-5``
    * - Antenna on the top's nets into the tiles
      - The gate and diffusion areas of the tile's abstract, not the tile's
        own wires
-     - ``top-signoff-4``
+     - ``top-signoff-5``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        and 0.88
@@ -642,9 +641,13 @@ estimates.
 Open items
 ==========
 
-Two of the project's own checks fail on ``top-finish-4`` with
-``tile-finish-8``, and each stands in the pending list under its own key.
+One of the project's own checks fails on ``top-finish-5`` with
+``tile-finish-9``, and it stands in the pending list under its own key.
 Every sign-off check passes at both levels, so no sign-off key stands there.
+Flat timing across the hierarchy, which stood in the list on the previous
+layouts, passes on these (+0.137 ns of setup at the slow corner and
++0.014 ns of hold at the fast corner, ``make flat-sta`` on
+``top-finish-5``).
 
 .. list-table::
    :header-rows: 1
@@ -653,21 +656,13 @@ Every sign-off check passes at both levels, so no sign-off key stands there.
    * - Pending list key
      - Figure and cause
      - Run
-   * - ``flat_sta``
-     - Setup misses by 0.011 ns at the slow corner in ``func`` on 4
-       endpoints, one in each tile instance, all on the path from
-       ``u_bank.active_templates[141]`` to
-       ``g_template[2].u_correlator.negate_count_re_q[4]``. The tile's own
-       sign-off times this path at +0.374 ns. The check's standalone timer
-       gives the same -0.011 ns on the tile alone, so the difference lies
-       between the two timers: the standalone one loads the path's nets
-       more, taking each input pin's capacitance at the upper end of its
-       range. Hold is met at every corner (+0.017 ns at fast), and
-       ``shift`` is met.
-     - ``make flat-sta`` on ``top-finish-4``, ``tile-signoff-6``
    * - ``check_liberty``
-     - The top's Liberty views give the clock-to-output of ``scan_out[0]``
-       and ``scan_out[19]`` at 0.6 pF up to 33.89 ps earlier than the top's
-       own timing, against 25 ps allowed (see Timing views). The tile's
-       views pass.
-     - ``make check-liberty`` on ``top-finish-4``
+     - At the largest load of each clock-to-output table (0.6 pF in the
+       tile's views, 2.4 pF in the top's) the level's own timing gives up
+       to 30.3 ps (tile, ``scan_out[2]`` at slow) and 208.0 ps (top,
+       ``hit_data[0]`` at slow) more than the views, against 25 ps allowed.
+       On three of the top's outputs the difference is about 0.7 x R x C
+       of the wire from the output buffer to the pin, which the views'
+       arcs do not carry (see Timing views). At the second load of each
+       table every arc is within 4.2 ps.
+     - ``make check-liberty`` on ``top-finish-5`` and ``tile-finish-9``

@@ -8,8 +8,9 @@ Liberty view through `scripts/liberty_order.py`, which sorts every pin's
 timing groups by related pin and type. `write_timing_model` lists a pin's
 arcs to two clocks (the top's `scan_en`, to `core_clk` and `reg_clk`) in
 either order from run to run, and the sorted copies are equal between runs.
-The committed files come from the finished databases of runs `tile-finish-8`
-and `top-finish-4`.
+The committed files, as commit 274b862 holds them, were written by
+`make handoff` from the finished databases of runs `tile-finish-9` and
+`top-finish-5`, with the Liberty views sorted by `scripts/liberty_order.py`.
 
 | File | Contents |
 |---|---|
@@ -56,23 +57,29 @@ for setup, six for hold and six outputs, in each case the three with the
 largest values and three spread over the rest, and compares both edges, the
 outputs at two loads of each table, with the input edge and the output load
 that the table entry stands for. It fails beyond 5 ps, or 25 ps at a table's
-largest load (0.3 pF for the tile's outputs, 0.6 pF for the top's, which
-`sg13g2_buf_2` drives), where the view leaves out the resistance of the
-port's own net into the external load. On the committed views it gave these
-worst differences (`make check-liberty` on `tile-finish-8` and
-`top-finish-4`):
+largest load (0.6 pF for the tile's outputs, which `sg13g2_buf_2` drives,
+and 2.4 pF for the top's, which `sg13g2_buf_8` drives), where the view
+leaves out the resistance of the port's own net into the external load. On
+the committed views it gave these worst differences (`make check-liberty`
+on `tile-finish-9` and `top-finish-5`), the clock-to-output at each table's
+second load (0.047 pF for the tile, 0.187 pF for the top):
 
 | Level, corner | Setup | Hold | Clock to output | At the largest load |
 |---|---|---|---|---|
-| bce_tile, slow | 0.00 ps | 0.00 ps | 0.82 ps | 12.79 ps |
-| bce_tile, typical | 0.00 ps | 0.00 ps | 0.70 ps | 14.17 ps |
-| bce_tile, fast | 0.00 ps | 0.00 ps | 0.48 ps | 13.27 ps |
-| bce_top, slow | 0.00 ps | 0.00 ps | 1.22 ps | 29.40 ps (fails) |
-| bce_top, typical | 0.00 ps | 0.00 ps | 1.32 ps | 33.58 ps (fails) |
-| bce_top, fast | 0.00 ps | 0.00 ps | 1.14 ps | 33.89 ps (fails) |
+| bce_tile, slow | 0.00 ps | 0.00 ps | 1.23 ps | 30.33 ps (fails) |
+| bce_tile, typical | 0.00 ps | 0.00 ps | 1.39 ps | 27.14 ps (fails) |
+| bce_tile, fast | 0.00 ps | 0.00 ps | 1.16 ps | 25.84 ps (fails) |
+| bce_top, slow | 0.00 ps | 0.00 ps | 4.19 ps | 207.99 ps (fails) |
+| bce_top, typical | 0.00 ps | 0.00 ps | 3.30 ps | 205.05 ps (fails) |
+| bce_top, fast | 0.00 ps | 0.00 ps | 3.58 ps | 198.49 ps (fails) |
 
-The top's misses are on `scan_out[0]` and `scan_out[19]` at 0.6 pF, the
-view faster than the level's own timing; they stand in the pending list.
+Every miss is at the largest load, with the view faster than the level's
+own timing, and they stand in the pending list. The worst are `scan_out[2]`
+(tile, slow and typical), `met_value[18]` (tile, fast) and `hit_data[0]`
+(top, every corner). On three of the top's outputs the difference is about
+0.7 x R x C, with R the resistance from the output buffer to the pin in the
+slow SPEF and C the load. Treat the views as accurate at loads near the
+budgeted 30 fF, and at a large load add that term or budget for it.
 
 Neither level has a path from an input to an output, and neither view has a
 combinational arc.
