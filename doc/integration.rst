@@ -15,10 +15,10 @@ and registers do is specified in the Obelisk-BCE interface.
 Both levels pass sign-off in their latest runs, ``tile-signoff-7`` on layout
 ``tile-finish-9`` and ``top-signoff-5`` on layout ``top-finish-5``, each with
 the verdict SIGNOFF PASS. These runs were made in the project's build folder.
-The release run, ``release-run-2``, builds both levels again from a clean
-checkout of commit 274b862 with ``make signoff`` and ``make handoff`` and
-then runs ``signoff run --release`` on each level. Its outcome is recorded
-in the Obelisk-BCE release notes. One of the project's own checks fails on
+The release run of version 1.0, ``release-run-2``, built both levels again
+from a clean checkout of commit 274b862 with ``make signoff`` and
+``make handoff``, byte for byte the same, and ``signoff run --release`` gave
+SIGNOFF PASS on each level. The Obelisk-BCE release notes give its steps. One of the project's own checks fails on
 these layouts (see Open items). Each section keeps the figures that a
 layout, sign-off or check run measures in one table, with the run that made
 each figure. Sizes, budgets and rules outside these tables are fixed by the
@@ -530,14 +530,15 @@ off in the SRAM wrapper, so the block offers no memory test through them.
      - Value
      - Run
    * - Length of chains 0 to 15
-     - 585 or 586 flops: a tile chain of 379 or 380, then top flops
-     - ``make check-floorplan-all`` on ``top-finish-5``
+     - 584 to 586 flops: a tile chain of 379 or 380, then 205 or 206 top
+       flops
+     - ``make scan-shift-top`` in ``release-run-2``
    * - Length of chains 16 to 22
-     - 585 or 586 flops
-     - ``make check-floorplan-all`` on ``top-finish-5``
+     - 585 flops
+     - ``make scan-shift-top`` in ``release-run-2``
    * - Length of chain 23
      - 87 flops
-     - ``make check-floorplan-all`` on ``top-finish-5``
+     - ``make scan-shift-top`` in ``release-run-2``
    * - Scan shift through all 24 chains, the tile netlist in each instance
      - passed
      - ``make scan-shift-top`` on ``top-finish-5``

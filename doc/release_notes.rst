@@ -13,112 +13,57 @@ chip.
 Version 1.0
 ===========
 
-Version 1.0 is not released yet. It will be the first hand-off of both
-levels. The release is made by one run of ``make signoff`` on a clean
-checkout, which builds both levels to GDS and their hand-off views, runs
-``signoff run`` on each level and then the project's own checks, and by
-``signoff run --release`` on each level, which allows no open item.
-``make signoff`` on a clean checkout of commit a287424 (run
-``release-run-1``) rebuilt both layouts byte for byte and passed the tile's
-sign-off; the top's failed only on the order of two arcs in its typical
-Liberty view, which commit 746e6e5 fixes by sorting the hand-off views'
-arcs. The top's sign-off on a clean checkout of 746e6e5, with that run's
-layouts, gave SIGNOFF PASS (32 checks) (``release-run-1b``). A whole ``make signoff`` of
-the present commit has not been run, and ``signoff run --release`` has been
-run only on the layouts of ``tile-finish-8`` and ``top-finish-4`` in the
-project's build folder, where it gave SIGNOFF PASS at both levels (30 and 32
-checks passed); that is a trial of the release bars, not the release run.
-
-Until then the table holds the latest results. They were made by ``make``
-in the project's persistent build folder, and the release run replaces them
-with its own commit, verdicts and figures. The project's checks ran at
-commit a487ac4 on the layouts of ``tile-finish-8`` and ``top-finish-4``, and
-a nonzero exit status means that the check failed.
+Version 1.0 is the first hand-off of both levels, at commit 274b862. It was
+made by the release run ``release-run-2``: ``make signoff`` and
+``make handoff`` on a clean checkout of that commit with an empty build
+folder, then ``signoff run --release`` on each level, which allows no open
+item. ``make signoff`` builds both levels to GDS and their hand-off views,
+runs ``signoff run`` on each level and then the project's own checks.
+Both levels give SIGNOFF PASS, in ``make signoff`` and again under
+``--release``. Every project check passes except the check of the Liberty
+views at their largest loads (see Open items), so ``make signoff`` as a
+whole ends with ``signoff: FAIL`` on that check alone. Both layouts are byte
+for byte those of ``tile-finish-9`` and ``top-finish-5``, which were built
+and signed off first in the project's build folder. The record of the run
+is ``runs/release_run_2.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 34 18 18
+   :widths: 40 40 20
 
-   * - Step
+   * - Step of ``release-run-2``
      - Verdict or result
-     - Run
-     - Commit
-   * - Tile layout
-     - Routed to GDS, no router violation
-     - ``tile-finish-8``
-     - 674e8bd
-   * - Top layout, on the tile's views of ``tile-finish-8``
-     - Routed to GDS, no router violation
-     - ``top-finish-4``
-     - 085d61f
-   * - ``signoff run --record``, ``bce_tile``
-     - SIGNOFF PASS, 29 checks passed
-     - ``tile-signoff-6``
-     - 674e8bd
-   * - ``signoff run --record``, ``bce_top``
-     - SIGNOFF PASS, 31 checks passed
-     - ``top-signoff-4``
-     - a487ac4, working tree
-   * - Utilization by stage (``make utilization-stages``)
-     - exit 0, starting utilization 57.7% and 48.3%
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - Floorplan and scan targets (``make check-floorplan-all``)
-     - exit 0, passed
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - Window register to merged hit (``make latency``)
-     - exit 0, 9 cycles on every tile
-     - RTL
-     - a487ac4
-   * - Scan shift, tile (``make scan-shift``)
-     - exit 0, passed, 4 chains
-     - ``tile-finish-8``
-     - a487ac4
-   * - Scan shift, top (``make scan-shift-top``)
-     - exit 0, passed, 24 chains
-     - ``top-finish-4``
-     - a487ac4
-   * - Four-state reset simulation (``make four-state``)
-     - exit 0, passed
-     - ``top-finish-4``
-     - a487ac4
-   * - No shape on TopMetal2 (``make topmetal2``)
-     - exit 0, passed
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - IR drop summed over the levels (``make ir-sum``)
-     - exit 0, passed
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - Flat timing across the hierarchy (``make flat-sta``)
-     - exit 2, failed, setup -0.011 ns at the slow corner inside the tiles
-     - ``top-finish-4``
-     - a487ac4
-   * - Liberty views against each level's timing (``make check-liberty``)
-     - exit 2, failed on the top's views, 33.89 ps against 25 ps
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - Idle against full-load power (``make idle-power``)
-     - exit 0, passed, 10.18%
-     - ``top-finish-4``
-     - a487ac4
-   * - Clock table of the top (``make clock-table``)
-     - exit 0, measured
-     - ``top-finish-4``
-     - a487ac4
-   * - Cells by kind (``make cell-groups``)
-     - exit 0, counted
-     - ``tile-finish-8``, ``top-finish-4``
-     - a487ac4
-   * - ``make signoff`` as a whole, from a clean checkout
-     - not run
-     -
-     -
-   * - ``signoff run --release``, each level
-     - not run
-     -
-     -
+     - Time
+   * - Tile, synthesis to views
+     - routed to GDS, no router violation
+     - 33 minutes
+   * - Top, synthesis to GDS, and both hand-offs
+     - routed to GDS, no router violation; views equal to the committed ones
+     - 58 minutes
+   * - ``signoff run``, ``bce_tile``
+     - SIGNOFF PASS, 30 checks passed
+     - 4 minutes
+   * - ``signoff run``, ``bce_top``
+     - SIGNOFF PASS, 32 checks passed
+     - 34 minutes
+   * - Project checks
+     - every check passes except ``check-liberty``
+     - 39 minutes
+   * - ``make handoff``
+     - exit 0
+     - under a minute
+   * - ``signoff run --release``, ``bce_tile``
+     - SIGNOFF PASS, 30 checks passed
+     - 5 minutes
+   * - ``signoff run --release``, ``bce_top``
+     - SIGNOFF PASS, 32 checks passed (the kit's extra DRC rules not run,
+       as for every release of over 10,000 cells)
+     - 12 minutes
+
+Since version 1.0 is built from commit 274b862 alone, you can repeat the
+release run on any machine with the tools that the README names. Each
+level's stages run at a fixed thread count (6 for the tile, 8 for the top),
+and at those counts the layouts come out byte for byte the same.
 
 
 Delivered
@@ -170,41 +115,46 @@ With the views come these parts of the repository:
 Figures
 =======
 
-The release run replaces this table. Limits are the specification's, and
-those of coverage and mutants are sign-off's bars.
+All figures are from ``release-run-2`` at commit 274b862: the sign-off runs
+of ``make signoff`` and its project checks. Limits are the specification's,
+and those of coverage and mutants are sign-off's bars.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 32 22
+   :widths: 30 16 34 20
 
    * - Target
      - Limit
      - Result
-     - Run
-   * - Setup, ``bce_tile``, slow corner
+     - Step
+   * - Setup, ``bce_tile``, slow, typical and fast corners
      - 0 ns
-     - +0.109 ns
-     - ``tile-signoff-6``
-   * - Hold, ``bce_tile``, fast corner
+     - +0.177, +1.416 and +2.088 ns
+     - ``signoff run``, tile
+   * - Hold, ``bce_tile``, slow, typical and fast corners
      - 0 ns
-     - +0.052 ns
-     - ``tile-signoff-6``
-   * - Setup, ``bce_top``, slow corner
+     - +0.220, +0.116 and +0.053 ns
+     - ``signoff run``, tile
+   * - Setup, ``bce_top``, slow, typical and fast corners
      - 0 ns
-     - +0.208 ns
-     - ``top-signoff-4``
+     - +0.374, +1.833 and +2.486 ns
+     - ``signoff run``, top
    * - Hold and removal, ``bce_top``, fast corner
      - 0 ns
-     - +0.048 ns and +0.081 ns
-     - ``top-signoff-4``
-   * - Setup across the hierarchy, flat, slow corner
+     - +0.048 ns and +0.059 ns
+     - ``signoff run``, top
+   * - Port skew and clock slew, ``bce_top``
+     - 0.5 ns and 150 ps
+     - 0.158 ns at slow and 54.8 ps at typical
+     - ``signoff run``, top
+   * - Timing across the hierarchy, flat, every corner and mode
      - 0 ns
-     - -0.011 ns, open
-     - ``make flat-sta`` on ``top-finish-4``
+     - setup +0.137 ns at slow, hold +0.014 ns at fast
+     - ``make flat-sta``
    * - Throughput
      - 319 cycles a segment, 94.0 Msps
      - 319 cycles, 94.3 Msps
-     - ``top-signoff-4``
+     - ``signoff run``, top
    * - Window register to merged hit
      - 10 cycles, equal for every tile
      - 9 cycles on every tile
@@ -212,59 +162,69 @@ those of coverage and mutants are sign-off's bars.
    * - Starting utilization, tile and top
      - 58% and 48%
      - 57.7% and 48.3%
-     - ``tile-finish-8``, ``top-finish-4``
-   * - Cells of ``bce_top``'s own
-     - 34,000 planned
-     - 36,859 by the flow's count, over the plan. Sign-off's size check
-       passes with 23,933, buffers and ties aside, against its bar of
-       51,000.
-     - ``top-finish-4``, ``top-signoff-4``
+     - ``make utilization-stages``
+   * - Cells of ``bce_tile`` and of ``bce_top``'s own
+     - 30,000 and 34,000 planned
+     - 19,512 and 36,732 by the flow's count, the top's over its plan.
+       Sign-off's size check passes with 16,950 and 23,933, buffers and
+       ties aside, against its bars of 45,000 and 51,000.
+     - ``make cell-groups``, ``signoff run``
+   * - Static IR drop, tile and top, each
+     - 1.5%
+     - 0.074% and 0.090%
+     - ``signoff run``
    * - Static IR drop summed over the levels, VDD and VSS
      - 3% a rail
-     - 0.951% and 0.622%
-     - ``make ir-sum`` on ``tile-finish-8`` and ``top-finish-4``
+     - 0.850% and 0.590%
+     - ``make ir-sum``
    * - Idle standard-cell power
      - 15% of full load
      - 10.18%
-     - ``make idle-power`` on ``top-finish-4``
-   * - Power at full load, ``bce_top`` with its tiles
+     - ``make idle-power``
+   * - Power at full load, ``bce_top`` with its tiles, and ``bce_tile``
      - none
-     - 67.90 mW
-     - ``top-signoff-4``
+     - 68.12 mW and 10.35 mW
+     - ``signoff run``
    * - DRC, tile and top
      - no marker
      - none in either level (density not checked)
-     - ``tile-signoff-6``, ``top-signoff-4``
+     - ``signoff run``
    * - LVS, tile and top
      - clean
      - clean in both, the top with the tile and the SRAMs as black boxes
-     - ``tile-signoff-6``, ``top-signoff-4``
+     - ``signoff run``
    * - Coverage of lines and branches, ``bce_tile`` and ``bce_top``
      - 90%
      - 100% and 100%, 99.2% and 97.1%
-     - ``tile-signoff-6``, ``top-signoff-4``
+     - ``signoff run``
    * - Mutants caught, all and control, ``bce_tile`` and ``bce_top``
      - 85% and 70%
      - 30 of 30 and 20 of 20, 28 of 30 and 18 of 20
-     - ``tile-signoff-6``, ``top-signoff-4``
+     - ``signoff run``
+   * - Liberty views against each level's own timing
+     - 5 ps, 25 ps at the largest load
+     - within 4.2 ps at each table's second load; at the largest load up
+       to 208.0 ps (top, 2.4 pF) and 30.3 ps (tile, 0.6 pF), open
+     - ``make check-liberty``
 
 
 Open items
 ==========
 
-Version 1.0 is not signed off. Both levels give SIGNOFF PASS, but no
-``make signoff`` from a clean checkout and no release run have been made,
-and two of the project's own checks fail on ``top-finish-4`` with
-``tile-finish-8``. The Obelisk-BCE integration notes, section Open items,
-give each with its figure.
+One of the project's own checks fails, and it stands in the pending list
+(``check_liberty``). Sign-off does not judge it, so both levels are signed
+off with it open. The Obelisk-BCE integration notes, section Open items,
+give it with its figures.
 
-- Flat timing across the hierarchy misses setup by 0.011 ns at the slow
-  corner on one path inside each of the four tile instances, which the
-  tile's own sign-off times at +0.374 ns. The check's standalone timer
-  gives the same miss on the tile alone, so the two timers differ on this
-  path rather than the flat and block views. It stands in the pending list
-  (``flat_sta``).
-- The top's Liberty views give the clock-to-output of ``scan_out[0]`` and
-  ``scan_out[19]`` at 0.6 pF up to 33.89 ps earlier than the top's own
-  timing, against 25 ps allowed. The tile's views pass. It stands in the
-  pending list (``check_liberty``).
+- The Liberty views' clock-to-output arcs are within 4.2 ps of each level's
+  own timing at loads up to 0.187 pF (top) and 0.047 pF (tile). At the
+  largest load of each table, 2.4 pF for the top's ``sg13g2_buf_8``
+  outputs and 0.6 pF for the tile's ``sg13g2_buf_2`` outputs, the level's
+  own timing is up to 208.0 ps and 30.3 ps slower. On three of the top's
+  outputs the difference is 0.70 to 0.73 times the load times the
+  resistance from the output buffer to the pin, the delay of that wire into
+  the load, which the views do not carry. ``reg_rdata[14]`` does not fit
+  that and is not explained. At a large load, add that term from the
+  delivered SPEF or allow for it in the budget.
+- The top's own cells number 36,732 by the flow's count, over the
+  specification's plan of 34,000 (section Cell counts gives the reason).

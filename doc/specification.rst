@@ -1341,9 +1341,10 @@ pictures-final``. Both layouts were built by make in the project's
 persistent build folder, ``tile-finish-9`` at commit d463657 and
 ``top-finish-5`` at commit 736b040, and each level's inputs there are those
 of commit 274b862. Sign-off gives SIGNOFF PASS on each (``tile-signoff-7``
-and ``top-signoff-5``). No ``make signoff`` from a clean checkout and no
-release run of sign-off have been completed on these layouts, so version
-1.0 is not released.
+and ``top-signoff-5``). The release run of version 1.0, ``release-run-2``,
+built both layouts again from a clean checkout of commit 274b862, byte for
+byte the same, and gave SIGNOFF PASS at both levels, also under
+``--release``.
 
 .. figure:: ../runs/bce_top_final.png
    :width: 600px
@@ -1700,9 +1701,10 @@ flops among the 23 ``core_clk`` chains so that every whole chain, tile part
 included, holds about 585 flops. That is 13,450 ``core_clk`` flops in all,
 6,072 in the four tiles and 7,378 in the top (its 7,465 flops in
 ``top-finish-5`` less the 87 of the ``reg_clk`` chain). ``make
-check-floorplan-all`` finds the 23 ``core_clk`` chains of ``top-finish-5``
-585 to 586 flops long, 16 of them through a tile chain, and ``make
-scan-shift-top`` shifts through every chain of that layout and passes. The
+scan-shift-top`` shifts through every chain of ``top-finish-5`` and passes,
+with the 23 ``core_clk`` chains 584 to 586 flops long, 16 of them through a
+tile chain. ``make check-floorplan-all`` gives 585 to 586, since it counts
+every tile chain as 380 flops. The
 scan outputs are tied to 0 in the RTL, and the flow stitches the chains
 after global placement.
 

@@ -878,3 +878,15 @@ clock-tree or earlier views and are not kept.
      - 36,732
      - 903,910
      - top_route_6.rst
+   * - release-run-2
+     - 274b862
+     - both
+     - release of version 1.0: make signoff and make handoff on a clean checkout (empty build), then signoff --release on each level; both layouts equal to tile-finish-9 and top-finish-5; SIGNOFF PASS at both levels (30 and 32 checks) in make signoff and under --release; project checks pass except check-liberty, so make signoff ends in FAIL
+     - +0.177 / +0.374
+     - 0
+     - +0.053 / +0.048
+     - 0
+     - 0
+     - 19,512 / 36,732
+     - 297,162 / 903,910
+     - release_run_2.rst

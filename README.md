@@ -12,62 +12,52 @@ SRAMs.
 
 ![Routed bce_top: feeder and statistics SRAMs along the north and south edges, the four tiles around the center column, ingress strip west, hit FIFO and register port east](runs/bce_top_final.png)
 
-The picture is the routed top of `top-finish-4`, drawn from its GDS by
+The picture is the routed top of `top-finish-5`, whose layout the release run
+rebuilt byte for byte, drawn from its GDS by
 `scripts/layout_picture.py` as `make pictures-final` draws it: the west strip
 of 100 um, the center column of 924 um and the east strip of 596 um, with the
 SRAMs along the north and south edges. `runs/bce_tile_final.png` shows the
-routed tile of `tile-finish-8`.
+routed tile.
 
 ## Targets and results
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS on the tile
-(`tile-signoff-6`, layout `tile-finish-8`, commit 674e8bd) and on the top
-(`top-signoff-4`, layout `top-finish-4`, commit 085d61f), both run with
-`--record`. The layouts were made by `make tile-finish tile-views` and
-`make top-finish` in the project's build folder, and the project checks by
-their own `make` targets on those layouts; two of those checks fail (flat
-timing and the Liberty check, below). `make signoff` on a clean checkout of
-a287424 (`release-run-1`, `runs/release_run_1.rst`) rebuilt both layouts
-byte for byte; the tile passed, and the top failed only its `rebuilt` check,
-on the order of two arcs in its typical view. Commit 746e6e5 puts the
-hand-off views' arcs in a fixed order, and the top's sign-off on a clean
-checkout of it, with the clean run's layouts, gave SIGNOFF PASS (32 checks)
-(`release-run-1b`). The release run of version 1.0 (`signoff run --release`
-after a whole `make signoff`) has not been made; `signoff run --release` on
-the two signed-off layouts in the build folder gives SIGNOFF PASS at both
-levels. Records: `runs/tile_route_6.rst` and
-`runs/top_route_5.rst`; every run is listed in `runs/runs.rst`.
+Version 1.0 is released at commit 274b862. Its release run,
+`release-run-2` (`runs/release_run_2.rst`), ran `make signoff` and
+`make handoff` on a clean checkout of that commit with an empty build folder,
+then `signoff run --release` on each level. Both levels give SIGNOFF PASS in `make signoff` and again under
+`--release`, and every project check passes except the Liberty check, so
+`make signoff` itself ends with `signoff: FAIL` on that check alone. Both layouts are
+byte for byte those of `tile-finish-9` and `top-finish-5`, which were built
+and signed off first in the project's build folder (`runs/tile_route_7.rst`,
+`runs/top_route_6.rst`); every run is listed in `runs/runs.rst`.
 
-| Target (specification) | Limit | Result | Run | Commit |
-|---|---|---|---|---|
-| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | tile-signoff-6 | 674e8bd |
-| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, the tile's run read as PASS by `levels` | top-signoff-4 | 085d61f |
-| Setup, bce_tile, func, slow / typical / fast | 0 | +0.109 / +1.362 / +2.085 ns | tile-signoff-6 | 674e8bd |
-| Hold, bce_tile, slow / typical / fast | 0 | +0.227 / +0.117 / +0.052 ns | tile-signoff-6 | 674e8bd |
-| Setup, bce_top, func, slow / typical / fast | 0 | +0.208 / +1.773 / +2.430 ns; shift met by over 25 ns | top-signoff-4 | 085d61f |
-| Hold, bce_top, slow / typical / fast | 0 | +0.132 / +0.087 / +0.048 ns; recovery and removal met in both modes | top-signoff-4 | 085d61f |
-| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.198 ns at slow, clock slew 47.7 ps at typical; `core_clk` median insertion 3.474 ns at slow routed, register spread 0.450 ns, SRAMs 0.94 to 1.07 ns ahead | top-signoff-4; `make clock-table` | 085d61f |
-| Flat timing across the hierarchy, func | 0 | setup -0.011 ns at slow on one path in each tile, which the standalone timer of the check also fails in the tile alone and sign-off passes at +0.374 ns; hold +0.017 ns at fast; fails (own check, pending) | `make flat-sta` on top-finish-4 | 085d61f |
-| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | top-signoff-4 (bench) | 085d61f |
-| Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same | 085d61f |
-| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | `make latency` | 085d61f |
-| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | tile-finish-8 | 674e8bd |
-| Starting utilization, top | 48%, 1.25:1 | 48.3% (outline fixed at 48.0%: core 2,993.76 x 2,396.52 um) | top-finish-4 floorplan stage | 085d61f |
-| Cells, bce_tile (routed) | ceiling 30,000 | 19,608 | tile-finish-8 | 674e8bd |
-| Cells, bce_top's own (routed) | ceiling 34,000 | 36,859 by the flow's count, over the ceiling; `signoff`'s size check counts 23,933 with buffers and ties aside and passes | top-finish-4, top-signoff-4 | 085d61f |
-| Placed cells in all, four tiles and the top | about 77,000 | 115,291 (4 x 19,608 + 36,859) at T = 3, the lowest accepted T (specification, section Cell counts) | tile-finish-8, top-finish-4 | |
-| Static IR drop, bce_tile / bce_top | 1.5% each | 0.054% / 0.099% (sign-off, ideal supplies at the pins) | tile-signoff-6, top-signoff-4 | |
-| Static IR drop summed over the levels | 3% a rail | 0.951% (VDD) and 0.622% (VSS), slow corner | `make ir-sum` | 085d61f |
-| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | tile-signoff-6, top-signoff-4 | |
-| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 272.9 fF against 300) | tile-signoff-6, top-signoff-4 | |
-| Idle standard-cell power | at most 15% of full load | 10.18% (idle 7.014 mW against 68.931 mW) | `make idle-power` on top-finish-4 | 085d61f |
-| Full-load power | none set | bce_top 67.9 mW, bce_tile 10.27 mW, on the workload at typical | top-signoff-4, tile-signoff-6 | |
-| Coverage, lines and branches | 90% | bce_top 99.18%, 97.05%; bce_tile 100%, 100% | top-signoff-4, tile-signoff-6 | |
-| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | top-signoff-4, tile-signoff-6 | |
-| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | the tile within tolerance; the top's `scan_out[0]` and `scan_out[19]` at 0.6 pF up to 33.9 ps off; fails (own check, pending) | `make check-liberty` | 085d61f |
-
-The commit given for a figure is the one whose flow built the layout it was
-read from. The tile's inputs did not change between 674e8bd and 085d61f.
+| Target (specification) | Limit | Result | Run |
+|---|---|---|---|
+| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `rebuilt` and `record` included; SIGNOFF PASS under `--release` | release-run-2 |
+| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed, `rebuilt`, `levels` and `record` included; SIGNOFF PASS under `--release` | release-run-2 |
+| Setup, bce_tile, func, slow / typical / fast | 0 | +0.177 / +1.416 / +2.088 ns | release-run-2 |
+| Hold, bce_tile, slow / typical / fast | 0 | +0.220 / +0.116 / +0.053 ns | release-run-2 |
+| Setup, bce_top, func, slow / typical / fast | 0 | +0.374 / +1.833 / +2.486 ns; shift met by over 25 ns | release-run-2 |
+| Hold, bce_top, slow / typical / fast | 0 | +0.114 / +0.101 / +0.048 ns; recovery and removal met in both modes | release-run-2 |
+| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.158 ns at slow, clock slew 54.8 ps at typical; `core_clk` median insertion 3.524 ns at slow routed, register spread 0.481 ns, SRAMs 0.93 to 1.08 ns ahead of their registers | `make clock-table` on top-finish-5 (equal layout) and release-run-2 |
+| Flat timing across the hierarchy, func and shift | 0 | setup +0.137 ns at slow, hold +0.014 ns at fast | release-run-2 (`make flat-sta`) |
+| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | release-run-2 (bench) |
+| Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same |
+| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | release-run-2 (`make latency`) |
+| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | release-run-2 (`make utilization-stages`) |
+| Starting utilization, top | 48%, 1.25:1 | 48.3% (outline fixed at 48.0%: core 2,993.76 x 2,396.52 um) | same |
+| Cells, bce_tile (routed) | ceiling 30,000 | 19,512 | `make cell-groups` on tile-finish-9 and top-finish-5, equal to release-run-2's layouts |
+| Cells, bce_top's own (routed) | ceiling 34,000 | 36,732 by the flow's count, over the ceiling; `signoff`'s size check counts 23,933 with buffers and ties aside and passes | same; release-run-2 |
+| Placed cells in all, four tiles and the top | about 77,000 | 114,780 (4 x 19,512 + 36,732) at T = 3, the lowest accepted T (specification, section Cell counts) | same |
+| Static IR drop, bce_tile / bce_top | 1.5% each | 0.074% / 0.090% (sign-off, ideal supplies at the pins) | release-run-2 |
+| Static IR drop summed over the levels | 3% a rail | 0.850% (VDD) and 0.590% (VSS), slow corner | release-run-2 (`make ir-sum`) |
+| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | release-run-2 |
+| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 281.4 fF against 300) | release-run-2 |
+| Idle standard-cell power | at most 15% of full load | 10.18% (idle 7.037 mW against 69.158 mW) | release-run-2 (`make idle-power`) |
+| Full-load power | none set | bce_top 68.1 mW, bce_tile 10.35 mW, on the workload at typical | release-run-2 |
+| Coverage, lines and branches | 90% | bce_top 99.18%, 97.05%; bce_tile 100%, 100% | release-run-2 |
+| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | release-run-2 |
+| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | every setup, hold and clock-to-output arc within 4.2 ps at the tables' second load; at the largest load the top's outputs up to 208.0 ps and the tile's up to 30.3 ps slower in the level's own timing; fails (own check, pending) | release-run-2 (`make check-liberty`) |
 
 ## Closed and open
 
@@ -80,40 +70,37 @@ Closed:
   and the hold's guard, which a replacement now restarts and a flush leaves
   running.
 - The tile signed off. A soft partial placement blockage at the north end
-  of its pin span holds global placement to 40% there; the corner that held
-  every router violation of `tile-finish-6` routes clean, and the tile goes
-  from synthesis to views in 25 minutes (`runs/tile_route_6.rst`).
+  of its pin span holds global placement to 40% there, and its repairs use
+  no one-drive buffer, which took flat timing from -0.011 to +0.137 ns
+  (`runs/tile_route_6.rst`, `runs/tile_route_7.rst`).
 - The top signed off: the designed clock distribution, timing-driven
   placement, the strips sized from their cells, the grid on Metal4, Metal5
   and TopMetal1, repair with buffering on the global routes and the scripted
   ECO stage on the extracted wires. The ECO's repair reads wire capacitance
   at twice the kit's figures and the top's repairs use no one-drive buffer,
-  which cleared the last capacitance misses (`runs/top_route_5.rst`).
-- Hand-off views of both levels in `handoff/` from `tile-finish-8` and
-  `top-finish-4`, with `[[rebuilt]]` checks that passed in both sign-off
-  runs.
+  which cleared the last capacitance misses (`runs/top_route_5.rst`). Its
+  outputs are driven by eight-drive buffers (`runs/top_route_6.rst`).
+- Flat timing across the hierarchy passes at every corner and mode.
+- Hand-off views of both levels in `handoff/`, rebuilt by the release run
+  and passing their `[[rebuilt]]` checks.
+- Version 1.0: the release run on a clean checkout (`runs/release_run_2.rst`).
 - Tests for the surviving mutants: the tile root gate's enable (an assertion
   that the tile's metrics hold while no window is in it), and unit checks
   for the statistics and feeder macro accesses and the forwarding carry,
   which no port shows.
 
-Open (each is in `signoff/pending`):
+Open (the first is in `signoff/pending`):
 
-- Flat timing: -0.011 ns at slow on the same path in each of the four
-  tiles. The check's standalone timer gives the same -0.011 ns on the tile
-  alone, where sign-off and OpenROAD's timer give +0.374 ns on the same
-  SPEF: it loads the path's nets more (the upper end of each input pin's
-  capacitance range). Whether the tile must meet that reading, or the check
-  should time as sign-off does, is not decided.
-- The Liberty check: the top's `scan_out[19]` arc at the largest table load
-  (0.6 pF) at every corner, and `scan_out[0]` at typical and fast, are up to
-  33.9 ps faster in the view than in the top's own timing, against a
-  tolerance of 25 ps.
-- The top's cell count (36,859 by the flow's count) is over the ceiling of
+- The Liberty check. At the largest load of each clock-to-output table
+  (2.4 pF for the top's eight-drive outputs, 0.6 pF for the tile's two-drive
+  outputs) the level's own timing reads up to 208.0 ps (top) and 30.3 ps
+  (tile) slower than its views, against 25 ps. On three of the four compared
+  top outputs the difference is 0.70 to 0.73 times the load times the
+  resistance from the output buffer to the pin, a delay that the views' arcs
+  do not carry; `reg_rdata[14]` does not fit that and is not explained. At
+  the loads near the budgeted 30 fF the views are within 4.2 ps.
+- The top's cell count (36,732 by the flow's count) is over the ceiling of
   34,000; `signoff`'s size check passes.
-- A whole `make signoff` from a clean checkout of the present commit, with
-  its project-check step, and the release run of version 1.0 have not been
-  made (`runs/release_run_1.rst` gives the runs that were).
 - Mutant survivors of the top's bench, which no port shows: a statistics
   forwarding carry and a spurious macro read, caught by
   `tests/unit/center/tb_stats.sv`, and a ring-writer stage flag, caught by
