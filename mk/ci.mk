@@ -39,3 +39,4 @@ ci-early-top: synth-top
 # Placed tile and flow settings against the floorplan and scan targets
 ci-floorplan: ci-tile-place
 	$(MAKE) check-floorplan LEVELS=bce_tile
+	bash tests/floorplan/run.sh

@@ -168,6 +168,107 @@ if {$level eq "bce_tile"} {
   }
 }
 
+# Port buffers at their pins. Every signal port but a clock or an unread input has one
+# buffer on its net, placed within a bound of its pin. Across the edge the bound is the gap
+# from the die edge to the core plus the deepest stack of buffers: on the east and west edges
+# the most pins in one row times the widest port buffer, on the south and north edges one
+# row for each pin within a buffer's width of another. Along the edge it is one row height,
+# or one buffer width on the south and north edges.
+set port_buffers {}
+set widest 0
+set unbuffered {}
+foreach bterm $signal_pins {
+  set net [$bterm getNet]
+  set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  set buffer ""
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set buffer [lindex $iterms 0]
+  }
+  if {$buffer eq ""} {
+    set clock [expr {[llength $iterms] && [string match *clk* [$bterm getName]]}]
+    set unread [expr {[$bterm getIoType] eq "INPUT" && [llength $iterms] == 0}]
+    if {!$clock && !$unread} {
+      lappend unbuffered [$bterm getName]
+    }
+    continue
+  }
+  lappend port_buffers $bterm $buffer
+  set widest [expr {max($widest, [[[$buffer getInst] getMaster] getWidth])}]
+}
+if {[llength $unbuffered]} {
+  miss "[llength $unbuffered] ports without a port buffer: [lrange $unbuffered 0 9]"
+}
+if {[llength $port_buffers]} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stacks [dict create]
+  foreach {bterm buffer} $port_buffers {
+    set side [pin_side $bterm]
+    set box [$bterm getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend stacks $side [list $center_x $center_y]
+  }
+  set bounds [dict create]
+  dict for {side centers} $stacks {
+    set most 0
+    foreach center $centers {
+      lassign $center x y
+      set count 0
+      foreach other $centers {
+        lassign $other other_x other_y
+        if {$side in {east west}} {
+          set near [expr {($other_y - [$core yMin]) / $row_height == ($y - [$core yMin]) / $row_height}]
+        } else {
+          set near [expr {abs($other_x - $x) < $widest}]
+        }
+        incr count $near
+      }
+      set most [expr {max($most, $count)}]
+    }
+    switch $side {
+      east { set gap [expr {[$die xMax] - [$core xMax]}] }
+      west { set gap [expr {[$core xMin] - [$die xMin]}] }
+      south { set gap [expr {[$core yMin] - [$die yMin]}] }
+      north { set gap [expr {[$die yMax] - [$core yMax]}] }
+      default { set gap 0 }
+    }
+    if {$side in {east west}} {
+      dict set bounds $side [expr {$gap + $most * $widest + $row_height}]
+    } else {
+      dict set bounds $side [expr {$gap + $most * $row_height + $widest}]
+    }
+  }
+  set distances {}
+  set far 0
+  foreach {bterm buffer} $port_buffers {
+    set pin_box [$bterm getBBox]
+    set buffer_box [$buffer getBBox]
+    set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$buffer_box xMin] + [$buffer_box xMax]) / 2) \
+      + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$buffer_box yMin] + [$buffer_box yMax]) / 2)}]
+    lappend distances $distance
+    set bound [dict get $bounds [pin_side $bterm]]
+    if {$distance > $bound} {
+      if {$far < 5} {
+        miss "buffer [[$buffer getInst] getName] of [$bterm getName] is [format %.2f [um $distance]] um from its pin, over [format %.2f [um $bound]] um"
+      }
+      incr far
+    }
+  }
+  set distances [lsort -integer $distances]
+  set median [lindex $distances [expr {[llength $distances] / 2}]]
+  set limits {}
+  dict for {side bound} $bounds {
+    lappend limits "$side [format %.2f [um $bound]]"
+  }
+  if {$far == 0} {
+    pass "[expr {[llength $port_buffers] / 2}] port buffers within their bound of their pins (worst [format %.2f [um [lindex $distances end]]] um, median [format %.2f [um $median]] um; bounds [join $limits {, }] um)"
+  } else {
+    miss "$far port buffers beyond their bound (bounds [join $limits {, }] um)"
+  }
+} else {
+  miss "no port buffer found"
+}
+
 # Supply pins on the supply pin layer, and nothing on a layer above the level's own
 set supply_layers {}
 foreach net [$block getNets] {

@@ -31,6 +31,18 @@ if {[llength $illegal]} {
 }
 puts "place: [llength $macros] macros fixed inside the core, none overlapping"
 
+# Buffer every port but the scan ports, which stitching rewires, and fix each buffer at its
+# own pin. Placed where global placement put them, the output buffers of version 1.0 lay
+# 45 to 163 ohm of wire from their pins, a delay into the chip's load that the timing views
+# leave out (up to 208 ps at 2.4 pF, top-finish-5).
+source flow/scripts/port_buffers.tcl
+set input_buffer_cell sg13g2_buf_2
+if {![info exists output_buffer_cell]} {
+  set output_buffer_cell sg13g2_buf_2
+}
+buffer_ports_where {^scan_(in|out)\[} 0 $input_buffer_cell $output_buffer_cell
+place_port_buffers $output_buffer_cell $input_buffer_cell
+
 # Place globally, timing-driven where the placer manages it
 set placed 0
 if {$place_timing_driven} {
@@ -59,14 +71,14 @@ puts "place: released $released registers fixed at pins"
 # one to a scan_out port
 scan_stitch $scan_chains $scan_edge $scan_block_chain_flops
 
-# Put a buffer at every port, then repair slew, capacitance, fanout and setup. A level may
-# name the cell that drives its outputs (output_buffer_cell); else the smallest buffer left.
-if {[info exists output_buffer_cell]} {
-  buffer_ports -inputs
-  buffer_ports -outputs -buffer_cell $output_buffer_cell
-} else {
-  buffer_ports
+# Buffer the scan ports and fix their buffers at the pins too
+buffer_ports_where {^scan_(in|out)\[} 1 $input_buffer_cell $output_buffer_cell
+set unbuffered [place_port_buffers $output_buffer_cell $input_buffer_cell]
+if {[llength $unbuffered]} {
+  error "place: ports without a buffer: $unbuffered"
 }
+
+# Repair slew, capacitance, fanout and setup
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
