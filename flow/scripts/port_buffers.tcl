@@ -190,6 +190,8 @@ proc compare_row_distance {edge a b} {
 
 # Put each port's buffer in its slot and fix it there. A register that the floorplan fixed
 # at a pin moves inward past the buffers. Ports without a buffer yet keep their slot free.
+# The buffer and the port's net are dont_touch: hold repair at the tree stage otherwise
+# stopped on an input port whose only load was the fixed buffer (RSZ-3009 on win_taps[11]).
 proc place_port_buffers {output_cell input_cell} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -242,6 +244,7 @@ proc place_port_buffers {output_cell input_cell} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
     $buffer setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
     incr placed
   }
   set microns [$block getDbUnitsPerMicron]
