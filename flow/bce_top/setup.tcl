@@ -119,13 +119,13 @@ set eco_wire_capacitance_factor 2.0
 # 320 fF at slow). sg13g2_buf_2 takes 600 fF.
 set repair_dont_use {sg13g2_buf_1}
 
-# Eight-drive buffers at the outputs. The hand-off views give each clock-to-output arc as a
-# table over the load up to 0.6 pF. With the stock sg13g2_buf_2 at every output, the top's own
-# timing read scan_out[0] and scan_out[19] up to 33.9 ps slower at 0.6 pF than its views did
-# (top-finish-4), where a two-drive buffer's delay rises by about 1.2 ns over the table; the
-# chip's load is not known, and an eight-drive buffer keeps that rise and the views' error
-# small at every load.
-set output_buffer_cell sg13g2_buf_8
+# Two-drive buffers at the outputs, as at the tile. The view's clock-to-output table ends at
+# the driving cell's capacitance limit. Where the net's capacitance next to the driver is
+# under a thousandth of the load, the timer's delay calculator (dmp_ceff_elmore) drops the
+# wire's shielding and reads about 0.7 x R x C more than the view. With the buffer at its pin,
+# R is still about 40 ohm of Via1 and Via2: 67 ps at the eight-drive buffer's 2.4 pF of
+# top-finish-5, 17 ps at the two-drive buffer's 0.6 pF.
+set output_buffer_cell sg13g2_buf_2
 
 # Layout files
 set macro_gds [list $platform/gds/$sram.gds build/bce_tile/final.gds]

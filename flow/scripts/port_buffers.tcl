@@ -190,8 +190,10 @@ proc compare_row_distance {edge a b} {
 
 # Put each port's buffer in its slot and fix it there. A register that the floorplan fixed
 # at a pin moves inward past the buffers. Ports without a buffer yet keep their slot free.
-# The buffer and the port's net are dont_touch: hold repair at the tree stage otherwise
-# stopped on an input port whose only load was the fixed buffer (RSZ-3009 on win_taps[11]).
+# The port's net is dont_touch, and so is an input's buffer: hold repair at the tree stage
+# otherwise stopped on an input port whose only load was the fixed buffer (RSZ-3009 on
+# win_taps[11]). An output's buffer stays free, since repair_design stops on a net with a
+# dont_touch load that it has to buffer (RSZ-3006 at the top).
 proc place_port_buffers {output_cell input_cell} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -217,12 +219,14 @@ proc place_port_buffers {output_cell input_cell} {
       lassign $slot_box x0 y0 x1 y1 edge
       if {[$box xMin] >= $x1 || [$box xMax] <= $x0 || [$box yMin] >= $y1 || [$box yMax] <= $y0} continue
       set shift [dict get $depth $edge]
+      $inst setPlacementStatus PLACED
       switch $edge {
         east { $inst setLocation [expr {[$box xMin] - $shift}] [$box yMin] }
         west { $inst setLocation [expr {[$box xMin] + $shift}] [$box yMin] }
         south { $inst setLocation [$box xMin] [expr {[$box yMin] + $shift * [[lindex [$block getRows] 0] getSite] getHeight]}] }
         north { $inst setLocation [$box xMin] [expr {[$box yMin] - $shift * [[lindex [$block getRows] 0] getSite] getHeight]}] }
       }
+      $inst setPlacementStatus FIRM
       incr moved
       break
     }
@@ -243,8 +247,10 @@ proc place_port_buffers {output_cell input_cell} {
     $buffer setOrient $orientation
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
-    $buffer setDoNotTouch 1
     [$bterm getNet] setDoNotTouch 1
+    if {[$bterm getIoType] eq "INPUT"} {
+      $buffer setDoNotTouch 1
+    }
     incr placed
   }
   set microns [$block getDbUnitsPerMicron]
