@@ -353,3 +353,28 @@ faults that it showed are listed below.
      - passed (``make ci-unit``, bench run ``backpressure`` in
        ``signoff run --only design,bench``). Fails with a FIFO that keeps a
        record it counts as dropped
+
+The metal revision field of ``ID`` was added after RTL freeze for the fault
+below, which the review of version 1.0 found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 27 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 22
+     - A fix after tape-out that changes only the metal and via layers gives
+       a die that reads the same ``ID`` as version 1.0, and nothing on the
+       die changes with it, so software cannot tell the two revisions apart.
+     - minor
+     - Bits 3:0 of ``ID`` become ``REVISION``, driven by the wrapper
+       ``bce_revision``. Each bit has a pair of tie cells, one high and one
+       low, side by side and both kept, so a metal change moves the bit to
+       the other cell. ``ID`` still reads 0x4243_4531.
+     - ID read in the bench and the regs unit test
+     - planned

@@ -413,7 +413,8 @@ register.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:0] identification ("BCE1" in ASCII)
+     - [31:4] identification (0x4243453), [3:0] ``REVISION``: metal
+       revision, 1 in this release
      - 0x4243_4531
    * - 0x0004
      - ``CTRL``
@@ -508,6 +509,13 @@ register.
      - 0
 
 The five counters are 32 bits wide and wrap. Only a core reset clears them.
+
+``ID``
+   Bits 31:4 are fixed. ``REVISION`` is set by the metal and via layers of
+   the die and is 1 in this release, so ``ID`` reads 0x4243_4531 ("BCE1" in
+   ASCII). A later metal revision reads 2 or more, and revisions 2 to 9 read
+   "BCE2" to "BCE9". A write to ``ID`` is ignored, as to any read-only
+   register.
 
 ``STATUS``
    ``SWEEP_BUSY`` is 1 for the 512 cycles of the clearing sweep after each

@@ -61,7 +61,7 @@ Samples pass through the units in the order of the table.
      - two SRAMs
    * - Registers
      - ``bce_regs``
-     - Configuration, counters, template load and commit
+     - Configuration, counters, template load and commit, metal revision
      - flops
    * - Register crossing
      - ``bce_reg_cdc``
@@ -776,7 +776,7 @@ on a 16-bit bus with 32-bit data, decoded in full.
      - Used by
    * - 0x0000
      - ``ID``
-     - Identification
+     - Identification and metal revision
    * - 0x0004
      - ``CTRL``
      - Ingress (``RUN``)
@@ -814,6 +814,25 @@ on a 16-bit bus with 32-bit data, decoded in full.
    * - 0x1000 to 0x105C
      - ``TEMPLATE[g]`` half h, at 0x1000 + 8g + 4h (g = 0 to 11)
      - Shadow template bank of tile g/T, template g mod T
+
+Metal revision
+--------------
+
+Bits 3:0 of ``ID`` (``REVISION``) give the metal revision of the die. Each
+bit comes from a pair of tie cells in the wrapper ``bce_revision``, an
+``sg13g2_tiehi`` and an ``sg13g2_tielo`` placed side by side. The bit is
+wired to the cell of its value, and the output of the other cell is left
+open. Synthesis keeps both cells of every pair, and the flow leaves them out
+of tie-cell sharing, so every pair reaches the layout.
+
+To mark a later revision, you move the wire of each bit that changes from
+one cell of its pair to the other. The change touches only the metal and via
+layers, and the base layers of the die stay as they are. Version 1.1 reads 1,
+so ``ID`` reads 0x4243_4531 ("BCE1") as before. The next metal revision
+reads 2 (0x4243_4532, "BCE2"), and so on.
+
+The field was added after RTL freeze, because the review of version 1.0
+found no way to mark a metal revision on the die.
 
 
 Sizes and margins
@@ -975,8 +994,8 @@ then on. The last change before the freeze moved the negation of the
 correlator terms into the adder tree, after the tile's first sign-off run
 missed setup by 0.488 ns on the tap fanout.
 
-One change came after the freeze. Sign-off run ``top-signoff-3`` missed
-setup by 7.497 ns on the statistics update between the two statistics
+Two changes came after the freeze. In the first, sign-off run
+``top-signoff-3`` missed setup by 7.497 ns on the statistics update between the two statistics
 macros, and each macro now has its own update datapath (see Statistics).
 The change adds 225 flops and a clock gate to the top. The outline stays
 fixed, so the top now starts at 48.2% utilization on its core instead of
@@ -1039,6 +1058,11 @@ placement by the clock tree, hold repair and the timing repair of the later
 stages. In the same runs the tile's cells take 265,802, 280,492 and 296,863
 um\ :sup:`2` at the three stages, and the top's own cells 674,612, 743,675
 and 898,513 um\ :sup:`2`.
+
+The second change gave ``ID`` its metal revision field (see Metal revision),
+because the review of version 1.0 found no way to mark a metal revision. It
+adds eight tie cells to the top, 58 um\ :sup:`2` at 7.26 um\ :sup:`2` each
+by the kit's Liberty, and the register still reads 0x4243_4531.
 
 
 Cell counts
