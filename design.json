@@ -19,6 +19,7 @@
     "rtl/bce_hold_queue.sv",
     "rtl/bce_hold.sv",
     "rtl/bce_stats.sv",
+    "rtl/bce_revision.sv",
     "rtl/bce_regs.sv",
     "rtl/bce_reg_cdc.sv",
     "rtl/bce_top.sv"

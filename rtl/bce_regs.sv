@@ -63,7 +63,8 @@ module bce_regs
   localparam logic [15:0] ADDR_STATS_HI = 16'h0048;
 
   // Fixed values
-  localparam logic [31:0] ID_VALUE = 32'h4243_4531;
+  localparam logic [27:0] ID_FIXED = 28'h424_3453;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
   localparam logic [31:0] INFO_VALUE = {16'd0, 8'(CARRIERS), 4'(TILES), 4'(TEMPLATES_PER_TILE)};
   localparam logic [9:0] THR_FACTOR_RESET = 10'd512;
   localparam logic [15:0] SLOT_LEN_RESET = 16'd256;
@@ -107,6 +108,7 @@ module bce_regs
   logic [4:0]  count_strobe;
   logic [4:0][31:0] event_count;
   logic        in_reset;
+  logic [3:0]  revision;
 
   // Open every gate in reset, so that a reset held from power-up reaches the gated
   // registers even when no reset edge is seen in simulation
@@ -458,6 +460,14 @@ module bce_regs
     assign event_count[e] = count;
   end
 
+  // Metal revision, set in the tie cells
+  bce_revision #(
+    .WIDTH (4),
+    .VALUE (METAL_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Status
   assign engine_busy = feeder_busy || window_busy || tile_busy || center_busy || hold_busy || stats_busy;
   assign status_value = {28'd0, engine_busy, flush_busy, commit_pending, sweep_busy};
@@ -466,7 +476,7 @@ module bce_regs
   always_comb begin
     read_value = 32'd0;
     case (core_addr)
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_FIXED, revision};
       ADDR_CTRL: read_value = {31'd0, cfg_run};
       ADDR_STATUS: read_value = status_value;
       ADDR_INFO: read_value = INFO_VALUE;

@@ -9,10 +9,13 @@ status=0
 sources=(
   "$root/rtl/bce_pkg.sv"
   "$root/tests/unit/regs/sg13g2_slgcp_1.sv"
+  "$root/tests/unit/regs/sg13g2_tiehi.sv"
+  "$root/tests/unit/regs/sg13g2_tielo.sv"
   "$root/rtl/bce_clock_gate.sv"
   "$root/rtl/bce_sync.sv"
   "$root/rtl/bce_reset_sync.sv"
   "$root/rtl/bce_reg_cdc.sv"
+  "$root/rtl/bce_revision.sv"
   "$root/rtl/bce_regs.sv"
   "$root/tests/unit/regs/bce_regs_tb.sv"
 )
