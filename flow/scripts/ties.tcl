@@ -8,11 +8,13 @@ proc share_tie_cells {master_name output max_loads} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
 
-  # Collect the pins that the tie cells drive, leaving ties on ports alone
+  # Collect the pins that the tie cells drive, leaving ties on ports alone. The metal
+  # revision pairs stay as they are, since a metal-only change reconnects them.
   set loads {}
   set old_ties {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
+    if {[string first u_revision [$inst getName]] >= 0} continue
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} continue
     foreach iterm [$net getITerms] {
