@@ -377,4 +377,6 @@ below, which the review of version 1.0 found.
        low, side by side and both kept, so a metal change moves the bit to
        the other cell. ``ID`` still reads 0x4243_4531.
      - ID read in the bench and the regs unit test
-     - planned
+     - passed on the new RTL (bench in ``signoff run`` with ``--only
+       design,bench``, regs unit test from four start states). Both read
+       revision 1 only. The layout of this RTL is not built yet
