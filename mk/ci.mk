@@ -3,9 +3,9 @@
 CI_OUT := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-unit ci-function-tile ci-function-top ci-tile-place ci-early-tile ci-early-top ci-floorplan
+.PHONY: ci ci-model ci-unit ci-formal ci-function-tile ci-function-top ci-tile-place ci-early-tile ci-early-top ci-floorplan
 
-ci: ci-model ci-unit ci-function-top ci-function-tile ci-tile-place ci-early-tile ci-early-top ci-floorplan
+ci: ci-model ci-unit ci-formal ci-function-top ci-function-tile ci-tile-place ci-early-tile ci-early-top ci-floorplan
 	@echo "ci: all checks passed"
 
 # Reference model self-test and case replay
@@ -16,6 +16,10 @@ ci-model:
 # Unit tests of each RTL unit
 ci-unit:
 	for test in tests/unit/*/run.sh; do echo "ci: $$test"; bash $$test || exit 1; done
+
+# Formal proofs on surviving mutants
+ci-formal:
+	for test in tests/formal/*/run.sh; do echo "ci: $$test"; bash $$test || exit 1; done
 
 # Lock, design description, bench, coverage (from RTL freeze on) and mutants at both levels
 ci-function-top:

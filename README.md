@@ -104,9 +104,14 @@ Open (the first is in `signoff/pending`):
 - Mutant survivors of the top's bench, which no port shows: a statistics
   forwarding carry and a spurious macro read, caught by
   `tests/unit/center/tb_stats.sv`, and a ring-writer stage flag, caught by
-  `tests/unit/feeder/tb_feeder.sv`. The center's `input_metric` reset is
-  caught by no test, since the register is read only while its valid bit
-  is set.
+  `tests/unit/feeder/tb_feeder.sv`. The center's `input_metric` without its
+  reset changes no output of the center, since the register is read only
+  while its valid bit is set: `tests/formal/center_reset/run.sh` proves with
+  SBY (abc pdr) that the center with this mutant gives the same outputs as
+  the center in every cycle after a reset, from any register values before
+  it, and shows the proof failing on a variant whose `tile_metric` also has
+  no reset. `signoff`'s own proof of this mutant works on the whole top and
+  does not prove it, so its report still lists it as a survivor.
 
 ## Layout of the repository
 
@@ -115,7 +120,7 @@ Open (the first is in `signoff/pending`):
 | `rtl/` | SystemVerilog RTL, one module per file; `bce_pkg.sv` holds the constants (`TEMPLATES_PER_TILE` = 3) |
 | `tb/` | Self-checking top-level testbench `bce_tb` |
 | `model/` | Bit-exact reference model |
-| `tests/` | Case generator, generated cases (`tests/cases/`), model self-test, unit tests of each RTL unit |
+| `tests/` | Case generator, generated cases (`tests/cases/`), model self-test, unit tests of each RTL unit, formal proofs (`tests/formal/`) |
 | `constraints/` | SDC by mode (`func/`, `shift/`) and by clock and interface for each level |
 | `flow/` | Tcl flow library on Yosys and OpenROAD (`flow/scripts/`) with setup, floorplan, clock and ECO files per level |
 | `scripts/` | The project's own checks: utilization, floorplan and scan targets, scan shift, four-state reset simulation, flat timing, Liberty views against each level's timing, idle power, summed IR drop and TopMetal2 |
@@ -127,17 +132,17 @@ Open (the first is in `signoff/pending`):
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off,
-version 1.6d), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
-Icarus Verilog, KLayout, Python 3.11 and GNU make, with the IHP SG13G2 PDK
-in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in
-`$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in place. Only
-`SIGNOFF PASS` from `signoff` counts as signed off.
+version 1.6d), Yosys with `read_slang`, SymbiYosys with Z3, OpenROAD and
+OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3.11 and GNU make,
+with the IHP SG13G2 PDK in `$PDK_ROOT` and the OpenROAD flow scripts' IHP
+platform files in `$FLOW_HOME/platforms/ihp-sg13g2`, which the flow reads in
+place. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test and case replay, unit tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through global placement, `signoff run --early` on both levels, and the floorplan check. `.ci/run` installs what it needs and calls it. |
+| `make ci` | The test command: model self-test and case replay, unit tests, formal proofs, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the tile through global placement, `signoff run --early` on both levels, and the floorplan check. `.ci/run` installs what it needs and calls it. |
 | `make tile-place`, `make top-place`, `make tile-finish`, `make top-cts` | Stages of one level (floorplan, place, cts, route, eco, finish); each saves `build/LEVEL/STAGE.odb` and is redone when the content of its inputs changes. The eco stage repairs the routed layout on its extracted wires and routes the changes |
 | `make clock-table` | Insertion delay, skew per register group, SRAM leads and worst clock slew of the top at slow and fast, at the tree stage and on the finished layout |
 | `make pin-table`, `make docs` | The top's generated pin table for the integration notes; every document rendered, failing on a warning |
