@@ -1,9 +1,12 @@
 // Register block and port crossing unit testbench
 `timescale 1ns/1ps
 
-module bce_regs_tb;
-
+module bce_regs_tb
   import bce_pkg::*;
+#(
+  // Metal revision that the build sets in the wrapper, 1 in this release
+  parameter logic [3:0] REVISION = 4'd1
+);
 
   localparam realtime CORE_PERIOD = 8.51;
   localparam realtime REG_PERIOD = 20.0;
@@ -34,7 +37,9 @@ module bce_regs_tb;
   localparam logic [15:0] ADDR_TEMPLATE = 16'h1000;
 
   // Expected fixed values
-  localparam logic [31:0] ID_VALUE = 32'h4243_4531;
+  localparam logic [27:0] ID_FIXED = 28'h424_3453;
+  localparam logic [31:0] ID_VALUE = {ID_FIXED, REVISION};
+  localparam logic [31:0] ID_RELEASE = 32'h4243_4531;
   localparam logic [31:0] INFO_VALUE = {16'd0, 8'd16, 4'd4, 4'(TEMPLATES_PER_TILE)};
   localparam logic [31:0] THR_FACTOR_RESET = 32'd512;
   localparam logic [31:0] MIN_ENERGY_RESET = 32'd1;
@@ -623,6 +628,29 @@ module bce_regs_tb;
     end
     if (tpl_we !== 4'd0 || tpl_commit !== 1'b0 || flush_start !== 1'b0 || host_op_valid !== 1'b0 || core_done !== 1'b0) begin
       fail("strobes after reset");
+    end
+  endtask
+
+  // Identification and metal revision
+  task automatic test_revision();
+    logic [31:0] data;
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, ~ID_VALUE, ID_VALUE ^ 32'h0000_000F};
+    $display("identification and metal revision %0d", REVISION);
+    read_register(ADDR_ID, data);
+    if (data[31:4] !== ID_FIXED) begin
+      fail($sformatf("ID bits 31:4 read %h, expected %h", data[31:4], ID_FIXED));
+    end
+    if (data[3:0] !== REVISION) begin
+      fail($sformatf("ID REVISION reads %0d, expected %0d", data[3:0], REVISION));
+    end
+    if (REVISION == 4'd1 && data !== ID_RELEASE) begin
+      fail($sformatf("ID reads %h, expected %h in this release", data, ID_RELEASE));
+    end
+
+    // Write ones, zeros, the complement of ID and of its revision, which ID ignores
+    foreach (patterns[p]) begin
+      write_register(ADDR_ID, patterns[p]);
+      check_register(ADDR_ID, ID_VALUE, $sformatf("ID after a write of %h", patterns[p]));
     end
   endtask
 
@@ -1325,6 +1353,7 @@ module bce_regs_tb;
     end
 
     test_reset_values();
+    test_revision();
     test_read_write();
     test_unmapped();
     test_template_decode();
