@@ -376,7 +376,8 @@ below, which the review of version 1.0 found.
        ``bce_revision``. Each bit has a pair of tie cells, one high and one
        low, side by side and both kept, so a metal change moves the bit to
        the other cell. ``ID`` still reads 0x4243_4531.
-     - ID read in the bench and the regs unit test
+     - ID read in the bench, and in the regs unit test at revision 1 and
+       in a second build with revision 14 set in ``u_revision``
      - passed on the new RTL (bench in ``signoff run`` with ``--only
-       design,bench``, regs unit test from four start states). Both read
-       revision 1 only. The layout of this RTL is not built yet
+       design,bench``, regs unit test from four start states at revision 1
+       and one at revision 14). The layout of this RTL is not built yet
