@@ -113,7 +113,7 @@ build/bce_tile/final.gds: build/bce_tile/finish.odb
 
 # Tile abstract and timing views for the top
 build/bce_tile/views.stamp: FORCE | build/bce_tile/$(TILE_VIEW_STAGE).odb
-	@$(STAMP) $@ build/bce_tile/$(TILE_VIEW_STAGE).stamp flow/scripts/views.tcl TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
+	@$(STAMP) $@ build/bce_tile/$(TILE_VIEW_STAGE).stamp flow/scripts/views.tcl flow/scripts/view_outputs.tcl TILE_VIEW_STAGE=$(TILE_VIEW_STAGE)
 
 $(TILE_VIEWS) &: build/bce_tile/views.stamp build/bce_tile/$(TILE_VIEW_STAGE).odb
 	@echo "views: bce_tile from $(TILE_VIEW_STAGE)"
@@ -122,6 +122,11 @@ $(TILE_VIEWS) &: build/bce_tile/views.stamp build/bce_tile/$(TILE_VIEW_STAGE).od
 	  BLOCK=bce_tile VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    flow/scripts/views.tcl >build/bce_tile/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 build/bce_tile/logs/views_$$corner.log; exit 1; }; \
+	  if [ "$(TILE_VIEW_STAGE)" = finish ]; then \
+	    BLOCK=bce_tile VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	      flow/scripts/view_outputs.tcl >build/bce_tile/logs/view_outputs_$$corner.log 2>&1 \
+	      || { tail -20 build/bce_tile/logs/view_outputs_$$corner.log; exit 1; }; \
+	  fi; \
 	done
 
 tile-views: $(TILE_VIEWS)

@@ -10,13 +10,16 @@ handoff: handoff-tile handoff-top
 	@ls -l $(HANDOFF)/bce_tile $(HANDOFF)/bce_top
 
 # Top abstract and timing views, one corner a session
-$(TOP_VIEWS) &: build/bce_top/finish.odb flow/scripts/views.tcl
+$(TOP_VIEWS) &: build/bce_top/finish.odb flow/scripts/views.tcl flow/scripts/view_outputs.tcl
 	@echo "views: bce_top"
 	@mkdir -p build/bce_top/views
 	for corner in $(VIEW_CORNERS); do \
 	  BLOCK=bce_top VIEW_CORNER=$$corner TILE_VIEW_STAGE=finish $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	    flow/scripts/views.tcl >build/bce_top/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 build/bce_top/logs/views_$$corner.log; exit 1; }; \
+	  BLOCK=bce_top VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/scripts/view_outputs.tcl >build/bce_top/logs/view_outputs_$$corner.log 2>&1 \
+	    || { tail -20 build/bce_top/logs/view_outputs_$$corner.log; exit 1; }; \
 	done
 
 # Constraints of each mode as the final layout reads them

@@ -13,7 +13,7 @@ read_db $odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# Ports with a buffer, and that buffer's pin on the port's net
+# Ports with a buffer, and that buffer's pin on the port's net, which the flow holds dont_touch
 set buffers [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
@@ -21,6 +21,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] != 1} continue
   set iterm [lindex $iterms 0]
   if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+  if {![[$bterm getNet] isDoNotTouch]} continue
   dict set buffers [$bterm getName] [list $bterm $iterm]
 }
 puts "port_wires: $level, [dict size $buffers] port buffers"
@@ -34,6 +35,7 @@ set wanted 0
 set resistors [dict create]
 set drivers [dict create]
 while {[gets $file line] >= 0} {
+  set line [string trim $line]
   if {[string match {\*NAME_MAP*} $line]} {
     set section map
     continue

@@ -212,3 +212,27 @@ proc report_stage {stage} {
   report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_setup.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${stage}_electrical.txt
 }
+
+# Fix the port buffers again ahead of each legalization. A repair that works on a cell leaves
+# it placed but not fixed: after the route stage of tile-finish-10 the buffer of scan_out[1]
+# was no longer fixed. A port buffer is the only cell on a dont_touch port net.
+proc hold_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+if {[info commands detailed_placement] ne "" && [info commands detailed_placement_loose] eq ""} {
+  rename detailed_placement detailed_placement_loose
+  proc detailed_placement {args} {
+    hold_port_buffers
+    detailed_placement_loose {*}$args
+  }
+}
