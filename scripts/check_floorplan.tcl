@@ -173,7 +173,8 @@ if {$level eq "bce_tile"} {
 # from the die edge to the core plus the deepest stack of buffers: on the east and west edges
 # the most pins in one row times the widest port buffer, on the south and north edges one
 # row for each pin within a buffer's width of another. Along the edge it is one row height,
-# or one buffer width on the south and north edges.
+# or one buffer width on the south and north edges, plus the distance from a pin beside the
+# rows, as over a macro's halo, to the nearest row that meets its edge.
 set port_buffers {}
 set widest 0
 set unbuffered {}
@@ -238,15 +239,48 @@ if {[llength $port_buffers]} {
       dict set bounds $side [expr {$gap + $most * $row_height + $widest}]
     }
   }
+  # A pin beside the rows, as over a macro's halo, adds its distance to the nearest row that
+  # meets its edge
+  proc row_offset {bterm} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [pin_side $bterm]
+    set nearest ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      switch $side {
+        south { if {[$row_box yMin] != [$core yMin]} continue }
+        north { if {[$row_box yMax] != [$core yMax]} continue }
+        east { if {[$row_box xMax] + [[$row getSite] getWidth] <= [$core xMax]} continue }
+        west { if {[$row_box xMin] - [[$row getSite] getWidth] >= [$core xMin]} continue }
+      }
+      if {$side in {south north}} {
+        set offset [expr {$x < [$row_box xMin] ? [$row_box xMin] - $x : ($x > [$row_box xMax] ? $x - [$row_box xMax] : 0)}]
+      } else {
+        set offset [expr {$y < [$row_box yMin] ? [$row_box yMin] - $y : ($y > [$row_box yMax] ? $y - [$row_box yMax] : 0)}]
+      }
+      if {$nearest eq "" || $offset < $nearest} {
+        set nearest $offset
+      }
+    }
+    return [expr {$nearest eq "" ? 0 : $nearest}]
+  }
+
   set distances {}
   set far 0
+  set largest_offset 0
   foreach {bterm buffer} $port_buffers {
     set pin_box [$bterm getBBox]
     set buffer_box [$buffer getBBox]
     set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$buffer_box xMin] + [$buffer_box xMax]) / 2) \
       + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$buffer_box yMin] + [$buffer_box yMax]) / 2)}]
     lappend distances $distance
-    set bound [dict get $bounds [pin_side $bterm]]
+    set offset [row_offset $bterm]
+    set largest_offset [expr {max($largest_offset, $offset)}]
+    set bound [expr {[dict get $bounds [pin_side $bterm]] + $offset}]
     if {$distance > $bound} {
       if {$far < 5} {
         miss "buffer [[$buffer getInst] getName] of [$bterm getName] is [format %.2f [um $distance]] um from its pin, over [format %.2f [um $bound]] um"
@@ -261,7 +295,7 @@ if {[llength $port_buffers]} {
     lappend limits "$side [format %.2f [um $bound]]"
   }
   if {$far == 0} {
-    pass "[expr {[llength $port_buffers] / 2}] port buffers within their bound of their pins (worst [format %.2f [um [lindex $distances end]]] um, median [format %.2f [um $median]] um; bounds [join $limits {, }] um)"
+    pass "[expr {[llength $port_buffers] / 2}] port buffers within their bound of their pins (worst [format %.2f [um [lindex $distances end]]] um, median [format %.2f [um $median]] um; bounds [join $limits {, }] um, plus up to [format %.2f [um $largest_offset]] um for pins beside the rows)"
   } else {
     miss "$far port buffers beyond their bound (bounds [join $limits {, }] um)"
   }

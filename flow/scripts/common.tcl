@@ -215,7 +215,8 @@ proc report_stage {stage} {
 
 # Fix the port buffers again ahead of each legalization. A repair that works on a cell leaves
 # it placed but not fixed: after the route stage of tile-finish-10 the buffer of scan_out[1]
-# was no longer fixed. A port buffer is the only cell on a dont_touch port net.
+# was no longer fixed. A port buffer is the only cell on a dont_touch port net, named by
+# buffer_ports.
 proc hold_port_buffers {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
@@ -223,7 +224,7 @@ proc hold_port_buffers {} {
     set iterms [$net getITerms]
     if {[llength $iterms] != 1} continue
     set inst [[lindex $iterms 0] getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus FIRM
     }
   }

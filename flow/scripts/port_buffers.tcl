@@ -72,8 +72,8 @@ proc edge_rows {edge} {
 
 # Slot of each port's buffer: {bterm {x y orientation} ...}. On the east and west edges each
 # buffer goes into the row that holds its pin, packed inward from the edge in pin order. On
-# the south and north edges each goes under or over its pin, in the first row from the edge
-# where that span is free.
+# the south and north edges each goes to the free row span nearest its pin, in the first rows
+# from the edge, so that a pin over a macro's halo takes the row beside the halo.
 proc port_buffer_slots {ports buffer_width} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -127,29 +127,33 @@ proc port_buffer_slots {ports buffer_width} {
       foreach bterm $ordered {
         set width [dict get $buffer_width [$bterm getName]]
         lassign [box_center [$bterm getBBox]] pin_x pin_y
-        set placed 0
+        set best ""
         set level 0
         set last_y ""
         foreach row $rows {
           set box [$row getBBox]
-          set site_width [[$row getSite] getWidth]
-          set x [expr {[$box xMin] + round(($pin_x - $width / 2 - [$box xMin]) / double($site_width)) * $site_width}]
-          if {$x < [$box xMin] || $x + $width > [$box xMax]} continue
           if {$last_y ne [$box yMin]} {
             incr level
             set last_y [$box yMin]
           }
-          set end [expr {[dict exists $ends $row] ? [dict get $ends $row] : [$box xMin]}]
-          if {$x < $end} continue
-          dict set ends $row [expr {$x + $width}]
-          dict set slots [$bterm getName] [list $x [$box yMin] [$row getOrient] $row]
-          set deepest [expr {max($deepest, $level)}]
-          set placed 1
-          break
+          if {$level > 8} break
+          set site_width [[$row getSite] getWidth]
+          set start [expr {[dict exists $ends $row] ? [dict get $ends $row] : [$box xMin]}]
+          set x [expr {[$box xMin] + round(($pin_x - $width / 2 - [$box xMin]) / double($site_width)) * $site_width}]
+          set x [expr {max($x, $start)}]
+          if {$x + $width > [$box xMax]} continue
+          set cost [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $x $level]
+          }
         }
-        if {!$placed} {
+        if {$best eq ""} {
           error "port buffers: no free row span on the $edge edge for [$bterm getName]"
         }
+        lassign $best cost row x level
+        dict set ends $row [expr {$x + $width}]
+        dict set slots [$bterm getName] [list $x [[$row getBBox] yMin] [$row getOrient] $row]
+        set deepest [expr {max($deepest, $level)}]
       }
       dict set depth $edge $deepest
     }
@@ -250,6 +254,7 @@ proc place_port_buffers {output_cell input_cell} {
     [$bterm getNet] setDoNotTouch 1
     if {[$bterm getIoType] eq "INPUT"} {
       $buffer setDoNotTouch 1
+      hold_block_net [[$buffer findITerm X] getNet]
     }
     incr placed
   }
@@ -260,6 +265,21 @@ proc place_port_buffers {output_cell input_cell} {
   }
   puts "port buffers: $placed fixed at their pins ([join $bands {, }]), $moved registers moved inward, [llength $missing] ports without a buffer yet"
   return $missing
+}
+
+# Hold a net whose only loads are hardened blocks' pins. At the top a scan input that feeds a
+# tile's chain directly is such a net, and the long-wire repair took its port buffer out and
+# drove the port with a buffer of its own 215 um from the pin (trial top-place-s11-b).
+proc hold_block_net {net} {
+  if {$net eq "NULL"} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return
+    }
+  }
+  $net setDoNotTouch 1
 }
 
 proc port_buffer_of {inst} {
