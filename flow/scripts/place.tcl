@@ -43,6 +43,19 @@ if {![info exists output_buffer_cell]} {
 buffer_ports_where {^scan_(in|out)\[} 0 $input_buffer_cell $output_buffer_cell
 place_port_buffers $output_buffer_cell $input_buffer_cell
 
+# Hold the scan ports' nets through global placement. The timing-driven placer's repair
+# buffers long nets and keeps the buffers: at the top it drove each scan input that feeds a
+# tile's chain through a buffer 850 um from the pin, which then stood as the port's buffer
+# (trial top-place-s11-d).
+set scan_port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && $net ne "NULL" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend scan_port_nets $net
+  }
+}
+
 # Place globally, timing-driven where the placer manages it
 set placed 0
 if {$place_timing_driven} {
@@ -54,6 +67,9 @@ if {$place_timing_driven} {
 }
 if {!$placed} {
   global_placement -density $place_density
+}
+foreach net $scan_port_nets {
+  $net setDoNotTouch 0
 }
 
 # Free the registers that the floorplan fixed at macro and port pins, so that they can be

@@ -122,7 +122,7 @@ proc port_buffer_slots {ports buffer_width} {
     } else {
       set ordered [lsort -command compare_pin_x $bterms]
       set rows [lsort -command [list compare_row_distance $edge] $rows]
-      set ends [dict create]
+      set used [dict create]
       set deepest 0
       foreach bterm $ordered {
         set width [dict get $buffer_width [$bterm getName]]
@@ -137,11 +137,8 @@ proc port_buffer_slots {ports buffer_width} {
             set last_y [$box yMin]
           }
           if {$level > 8} break
-          set site_width [[$row getSite] getWidth]
-          set start [expr {[dict exists $ends $row] ? [dict get $ends $row] : [$box xMin]}]
-          set x [expr {[$box xMin] + round(($pin_x - $width / 2 - [$box xMin]) / double($site_width)) * $site_width}]
-          set x [expr {max($x, $start)}]
-          if {$x + $width > [$box xMax]} continue
+          set x [free_span $row $width $pin_x [expr {[dict exists $used $row] ? [dict get $used $row] : {}}]]
+          if {$x eq ""} continue
           set cost [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
           if {$best eq "" || $cost < [lindex $best 0]} {
             set best [list $cost $row $x $level]
@@ -151,7 +148,7 @@ proc port_buffer_slots {ports buffer_width} {
           error "port buffers: no free row span on the $edge edge for [$bterm getName]"
         }
         lassign $best cost row x level
-        dict set ends $row [expr {$x + $width}]
+        dict lappend used $row [list $x [expr {$x + $width}]]
         dict set slots [$bterm getName] [list $x [[$row getBBox] yMin] [$row getOrient] $row]
         set deepest [expr {max($deepest, $level)}]
       }
@@ -159,6 +156,39 @@ proc port_buffer_slots {ports buffer_width} {
     }
   }
   return [list $slots $depth]
+}
+
+# Site-aligned x of the free span of a row nearest to a pin, or "" where none is free
+proc free_span {row width pin_x taken} {
+  set box [$row getBBox]
+  set site_width [[$row getSite] getWidth]
+  set low [$box xMin]
+  set high [expr {[$box xMax] - $width}]
+  if {$high < $low} {
+    return ""
+  }
+  set wanted [expr {$low + round(($pin_x - $width / 2 - $low) / double($site_width)) * $site_width}]
+  set candidates [list [expr {min(max($wanted, $low), $low + (($high - $low) / $site_width) * $site_width)}]]
+  foreach span $taken {
+    lassign $span start end
+    lappend candidates $end [expr {$start - $width}]
+  }
+  set best ""
+  foreach x $candidates {
+    if {$x < $low || $x > $high} continue
+    set free 1
+    foreach span $taken {
+      lassign $span start end
+      if {$x < $end && $x + $width > $start} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($x - $wanted) < abs($best - $wanted))} {
+      set best $x
+    }
+  }
+  return $best
 }
 
 proc compare_pin_y {a b} {
