@@ -1357,6 +1357,42 @@ mode the tile's constraints allow 5.0 ns outside the tile on its inputs and
 5.5 ns on its outputs, which leaves the tile 3.5 ns from an input pin to its
 register and 3.0 ns from its output register to the pin.
 
+Port buffers
+------------
+
+Every signal port of both levels, except a clock and an unread input, has a
+buffer of its own: ``sg13g2_buf_2`` at every input and output of both
+levels. The placement stage inserts the buffers before global placement and
+fixes each one at its own pin, in the first rows inside the pin's edge. On
+the east and west edges each buffer goes into the row that holds its pin,
+and the buffers of one row are packed inward from the core's edge in pin
+order. On the south and north edges each buffer goes to the free row span
+nearest its pin, within the first eight rows. The scan ports are buffered
+after the chains are stitched, in slots kept free for them. The port's net
+is ``dont_touch``, and so is an input's buffer, so no repair moves a buffer
+off its pin or puts a cell between the buffer and the pin.
+
+The space that the buffers take follows from the pin count. The tile's pins
+are at least two Metal3 tracks (0.84 um) apart, so one 3.78 um row holds at
+most five of them, and their buffers take 5 x 2.4 = 12.0 um of the row.
+The top's west and east pins are placed at the same spacing and take the
+same 12.0 um. The top's south pins lie in the 150 um gap between the first
+two SRAMs, partly over the SRAMs' halos, so their buffers take up to five
+rows beside them.
+
+The floorplan check holds each buffer within a bound of its pin. Across the
+edge the bound is the gap from the die edge to the core (4.8 um on the
+tile's east edge, 9.6 um on the top's west and east edges, 7.56 um on its
+south edge) plus the deepest stack of buffers: on the east and west edges
+the most pins in one row times the widest port buffer, on the south and
+north edges one row for each pin within a buffer's width of another. Along
+the edge the bound is one row height, or one buffer width on the south and
+north edges, plus the distance from a pin beside the rows, as over a halo,
+to the nearest row that meets its edge. This gives 20.58 um on the tile's
+east edge and 25.38 um on the top's west and east edges. ``make
+check-floorplan`` fails where a buffer lies beyond its bound, and
+``tests/floorplan/run.sh`` moves one buffer 40 um inward to show it.
+
 Layout
 ------
 
