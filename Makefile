@@ -59,7 +59,7 @@ build/$(1)/floorplan.stamp: FORCE | build/$(1)/synth.v $(5)
 	@$(STAMP) $$@ build/$(1)/synth.stamp $(COMMON) $(4) flow/scripts/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(5)
 
 build/$(1)/place.stamp: FORCE | build/$(1)/floorplan.odb
-	@$(STAMP) $$@ build/$(1)/floorplan.stamp flow/scripts/place.tcl
+	@$(STAMP) $$@ build/$(1)/floorplan.stamp flow/scripts/place.tcl flow/scripts/spares.tcl
 
 build/$(1)/cts.stamp: FORCE | build/$(1)/place.odb
 	@$(STAMP) $$@ build/$(1)/place.stamp flow/scripts/cts.tcl flow/$(1)/clock.tcl

@@ -1,14 +1,14 @@
 # Tile clock tree
 
 # Move the three clock gates to the clock pin, where the plan puts the root gate and the
-# template bank gates beside it
+# template bank gates beside it; the spare clock gates stay where they are fixed
 set block [ord::get_db_block]
 set clock_pin [[$block findBTerm core_clk] getBBox]
 set pin_x [expr {[$clock_pin xMin] - 30 * [$block getDbUnitsPerMicron]}]
 set pin_y [$clock_pin yMin]
 set offset 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} continue
   $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth]}] [expr {$pin_y + $offset}]
   set offset [expr {$offset + 4 * [[$inst getMaster] getHeight]}]
 }

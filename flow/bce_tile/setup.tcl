@@ -68,6 +68,22 @@ set route_adjustments {Metal2 0.65 Metal3 0.10 Metal4 0.15}
 set place_density 0.68
 set place_timing_driven 1
 
+# Spare cells: clusters of gates, two scan flops and a clock gate, each input on a tie cell
+# of eight loads at most (the fanout limit), on a grid of about 170 um over the core, 4 x 4
+# clusters. Placement takes each cluster within spare_reach_um of its grid point and never
+# inside the soft blockage at the pin corner.
+set spare_cells {
+  sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_nor2_1 2
+  sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1 sg13g2_buf_4 1
+}
+set spare_high_masters {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_buf_4}
+set spare_tie_loads 8
+set spare_cluster_rows 2
+set spare_regions {core 170}
+set spare_pin_groups {}
+set spare_pin_depth_um 30
+set spare_reach_um 80
+
 # Scan: four core_clk chains on scan_in[3:0] and scan_out[3:0], starting at the pin edge
 set scan_enable_port scan_en
 set scan_chains {core_clk {0 1 2 3}}

@@ -84,6 +84,28 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set place_density 0.55
 set place_timing_driven 1
 
+# Spare cells: the tile's cluster on a grid of about 250 um over the strips, the center
+# column and the two bands beside the SRAMs, and one cluster each next to the register
+# port and the hit stream, 30 um in from their pins
+set spare_cells {
+  sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_nor2_1 2
+  sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1 sg13g2_buf_4 1
+}
+set spare_high_masters {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_buf_4}
+set spare_tie_loads 8
+set spare_cluster_rows 2
+set spare_regions {west_strip 250 center_column 250 east_strip 250 north_band 250 south_band 250}
+set spare_pin_groups {register_port reg_* hit_fifo hit_*}
+set spare_pin_depth_um 30
+set spare_reach_um 120
+
+# Revision: four pairs of tie cells behind the revision wrapper, placed beside the register
+# port, and left out of tie cell sharing
+set revision_rtl rtl/bce_revision.sv
+set revision_pattern {*u_revision*}
+set revision_bits 4
+set revision_pin_pattern reg_*
+
 # Scan: the tiles' sixteen chains leave the tiles on bits 0 to 15, which the RTL wires
 # through, and the top's own core_clk flops continue them there. Bits 16 to 22 hold the rest
 # of the core_clk flops and bit 23 the reg_clk flops. A tile chain holds 379 or 380 flops,

@@ -31,6 +31,9 @@ if {[llength $illegal]} {
 }
 puts "place: [llength $macros] macros fixed inside the core, none overlapping"
 
+source flow/scripts/spares.tcl
+insert_spares
+
 # Place globally, timing-driven where the placer manages it
 set placed 0
 if {$place_timing_driven} {
@@ -104,7 +107,7 @@ foreach net {VDD VSS} {
 
 # Check that every endpoint is constrained and every register clocked, as the flow times them
 set setup_report $build_dir/reports/place_check_setup.txt
-if {![check_setup -verbose > $setup_report]} {
+if {![check_setup_but_spares $setup_report]} {
   error "place: unconstrained or unclocked paths:\n[exec cat $setup_report]"
 }
 
@@ -113,7 +116,7 @@ report_stage place
 
 # Check again in functional mode, which report_stage left set, then read the shift mode's
 # constraints for names that match nothing
-if {![check_setup -verbose > $setup_report]} {
+if {![check_setup_but_spares $setup_report]} {
   error "place: unconstrained or unclocked paths in functional mode:\n[exec cat $setup_report]"
 }
 read_sdc_checked $sdc_shift

@@ -41,8 +41,9 @@ proc scan_swap {enable_port} {
   return $swapped
 }
 
+# Scan flops of the design; spare flops stay out of the chains, with their inputs tied off
 proc is_scan_flop {inst} {
-  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  return [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # First stage of a bce_sync or bce_reset_sync, which must never end a chain
