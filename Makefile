@@ -145,3 +145,4 @@ include mk/power.mk
 include mk/handoff.mk
 include mk/signoff.mk
 include mk/docs.mk
+include mk/spares.mk
