@@ -149,6 +149,7 @@ in `$PDK_ROOT` and the OpenROAD flow scripts' IHP platform files in
 | `make scan-shift`, `make scan-shift-top`, `make four-state` | Scan shift through every chain of the routed tile, and of the routed top with the tile's netlist in each instance; four-state reset simulation of the routed top |
 | `make flat-sta`, `make idle-power`, `make ir-sum`, `make topmetal2` | Flat timing across the hierarchy at every corner and mode, idle against full-load power, IR drop summed over the levels, no shape on TopMetal2 |
 | `make utilization`, `make check-floorplan` | Utilizations as the specification defines them; placed design and flow settings against the floorplan and scan targets |
+| `make spares LEVEL=bce_tile` (or `bce_top`) | The spare cells of a routed level by region, with place, type and orientation, and a count of each type in each region |
 | `make pictures`, `make pictures-final` | Placed layout pictures of both levels, and pictures of their final GDS, into `runs/` |
 
 `build/` is a link to a folder outside the checkout, so every run starts from
