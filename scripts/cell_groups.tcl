@@ -1,7 +1,7 @@
 # Cell counts by kind
 
 set levels [list $::env(LEVEL)]
-set groups {scan_flops clock_gates clock_tree hold_buffers port_buffers repair_buffers other_buffers logic ties_and_diodes}
+set groups {spare_cells scan_flops clock_gates clock_tree hold_buffers port_buffers repair_buffers other_buffers logic ties_and_diodes}
 set results [dict create]
 
 foreach level $levels {
@@ -18,13 +18,16 @@ foreach level $levels {
   set xor 0
   set total 0
   set unclassified {}
-  # Classify each cell by its master, then by the name that repair gave it; fill and decap
-  # cells are left out, and the first group that fits takes the cell
+  # Classify each spare cell by its name, every other cell by its master, then by the name
+  # that repair gave it; fill and decap cells are left out, and the first group that fits
+  # takes the cell
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     if {[regexp {^sg13g2_(fill|decap)} $master] || [[$inst getMaster] isBlock]} continue
-    if {[regexp {^sg13g2_(sdf|df)} $master]} {
+    if {[string match spare_* $name]} {
+      set group spare_cells
+    } elseif {[regexp {^sg13g2_(sdf|df)} $master]} {
       set group scan_flops
     } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
       set group clock_gates
