@@ -76,7 +76,11 @@ class Netlist:
         return directions
 
     def is_scan_flop(self, number):
-        directions = self.cells.get(self.instances[number][0], {})
+        cell, name, _ = self.instances[number]
+        directions = self.cells.get(cell, {})
+        # Spare flops are kept out of the chains, with every input tied off
+        if name.lstrip("\\").startswith("spare_"):
+            return False
         return "SCD" in directions and "SCE" in directions and "Q" in directions
 
     def scan_flops(self):
