@@ -69,9 +69,12 @@ set place_density 0.68
 set place_timing_driven 1
 
 # Spare cells: clusters of gates, two scan flops and a clock gate, each input on a tie cell
-# of eight loads at most (the fanout limit), on a grid of about 170 um over the core, 4 x 4
-# clusters. Placement takes each cluster within spare_reach_um of its grid point and never
-# inside the soft blockage at the pin corner.
+# of eight loads at most (the fanout limit), on a grid of 4 x 4 clusters over the core, each
+# placed within spare_reach_um of its grid point. None goes within 120 um of the pin edge,
+# which is the most crowded part of the tile. With a column of clusters 60 to 100 um from
+# that edge, one of them beside the soft blockage at the pin corner, detailed routing still
+# held 82 violations after seven iterations (trial tile-spares-1), where tile-finish-9 held
+# 16 and cleared them at its ninth.
 set spare_cells {
   sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_nor2_1 2
   sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1 sg13g2_buf_4 1
@@ -79,7 +82,8 @@ set spare_cells {
 set spare_high_masters {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_buf_4}
 set spare_tie_loads 8
 set spare_cluster_rows 2
-set spare_regions {core 170}
+set spare_regions {core {140 170}}
+set spare_edge_keepout_um {east 120}
 set spare_pin_groups {}
 set spare_pin_depth_um 30
 set spare_reach_um 80

@@ -364,12 +364,16 @@ proc place_revision_ties {} {
   return [llength $line]
 }
 
-# Insert the level's spare clusters, on a grid of about spare_regions' pitch over each named
-# region and at each pin group of spare_pin_groups, fixed and kept from repair
+# Insert the level's spare clusters, on a grid of about spare_regions' pitch ({x y} or one
+# figure for both) over each named region, clear of a band along the core edges that
+# spare_edge_keepout_um names, and at each pin group of spare_pin_groups, fixed and kept
+# from repair
 proc insert_spares {} {
   global spare_regions spare_pin_groups spare_pin_depth_um spare_reach_um spare_taken spare_fixed spare_row_map
+  global spare_edge_keepout_um
   set block [ord::get_db_block]
   set microns [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
   set spare_taken {}
   set spare_fixed [spare_obstacles]
   set spare_row_map [spare_rows]
@@ -393,9 +397,20 @@ proc insert_spares {} {
       error "spares: the level has no region $region"
     }
     lassign [dict get $boxes $region] x0 y0 x1 y1
-    set pitch [expr {$pitch_um * $microns}]
-    set columns [expr {max(1, round(($x1 - $x0) / double($pitch)))}]
-    set rows [expr {max(1, round(($y1 - $y0) / double($pitch)))}]
+    if {[info exists spare_edge_keepout_um]} {
+      dict for {edge keepout_um} $spare_edge_keepout_um {
+        set keepout [expr {round($keepout_um * $microns)}]
+        switch $edge {
+          east  { set x1 [expr {min($x1, [$core xMax] - $keepout)}] }
+          west  { set x0 [expr {max($x0, [$core xMin] + $keepout)}] }
+          north { set y1 [expr {min($y1, [$core yMax] - $keepout)}] }
+          south { set y0 [expr {max($y0, [$core yMin] + $keepout)}] }
+        }
+      }
+    }
+    lassign [concat $pitch_um $pitch_um] pitch_x pitch_y
+    set columns [expr {max(1, round(($x1 - $x0) / double($pitch_x * $microns)))}]
+    set rows [expr {max(1, round(($y1 - $y0) / double($pitch_y * $microns)))}]
     set index 0
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
