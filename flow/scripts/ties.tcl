@@ -13,6 +13,10 @@ proc share_tie_cells {master_name output max_loads} {
   set old_ties {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
+
+    # Keep the revision's tie cells, whose wires a metal change moves
+    set name [string map {\\ {}} [$inst getName]]
+    if {[info exists ::revision_pattern] && [string match $::revision_pattern $name]} continue
     set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} continue
     foreach iterm [$net getITerms] {
