@@ -1430,6 +1430,238 @@ quarter of the resistance of one on Metal2. Over the tiles, Metal5 is open
 to the top's routing apart from the tiles' own supply straps. The block
 draws nothing on TopMetal2, which belongs to the chip.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix after tape-out can be
+made by a change of the metal and via layers alone. A spare cell is placed
+in the base layers from the start, with its inputs on tie cells and its
+outputs open. To use one, you cut the tie connections that the fix needs
+and wire the cell into the logic on the metal layers.
+
+The cells are grouped in clusters, each sized for the fixes that this
+design could need next to a register group: a missing qualifier on an
+enable or a valid bit (a NAND, NOR or AND-OR-invert gate and an inverter),
+a changed select (a two-input mux), a compare or parity bit (an XOR), one
+or two added register bits (scan flops with reset), a new gated register
+group (a clock gate), and a buffer for a fixed net that runs further than
+before. Every cluster at both levels holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 28 18
+
+   * - Cell
+     - Count
+     - Width
+     - Inputs
+     - Tied
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80 um
+     - CLK, D, RESET_B, SCD, SCE
+     - low
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 8.16 um
+     - CLK, GATE, SCE
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80 um
+     - A0, A1, S
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84 um
+     - A, B
+     - low
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 1.92 um
+     - A, B
+     - low
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1.92 um
+     - A
+     - low
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 1.92 um
+     - A, B
+     - high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 2.40 um
+     - A1, A2, B1
+     - high
+   * - ``sg13g2_buf_4``
+     - 1
+     - 3.84 um
+     - A
+     - high
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92 um
+     - none
+     -
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92 um
+     - none
+     -
+   * - Cluster
+     - 17
+     - 75.84 um
+     - 32 inputs
+     - 286.7 um\ :sup:`2`
+
+A tie cell drives at most eight inputs, the fanout limit of the library
+and of the constraints, so the 24 low inputs take three ``sg13g2_tielo``
+and the 8 high inputs one ``sg13g2_tiehi``. The low tie holds each spare
+flop in reset and each spare clock gate closed. Because the clock pin of a
+spare flop or clock gate is tied low, neither clock tree reaches it and no
+scan chain takes it. Each cluster has both constants, so a fix finds either
+one within a few microns. A cluster fills two abutting rows, 37.44 and
+38.40 um long.
+
+Clusters are spread on a grid over each region of a level that holds
+logic, and one more sits next to each group of pins named below. The flow
+finds the regions by query from the core area, the tile and SRAM
+instances and the port pins, and places every cluster on free sites as
+near its grid point as the rows allow. A cluster never overlaps a macro or
+its halo, a cut row, a placement blockage (the tile's soft blockage at its
+pin corner included), a fixed cell or another cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 32 12 16
+
+   * - Level
+     - Region
+     - Bounds
+     - Clusters
+     - Pitch
+   * - Tile
+     - Core
+     - Core area less a band of 120 um along the pin edge
+     - 4 x 4
+     - 139 x 170 um
+   * - Top
+     - West strip (ingress)
+     - Core's west edge to the west tiles, over the tile rows
+     - 1 x 6
+     - 100 x 236 um
+   * - Top
+     - Center column (window, reduce, feeder, hold)
+     - Between the tile columns, over the tile rows
+     - 4 x 6
+     - 231 x 236 um
+   * - Top
+     - East strip (register block, crossing, statistics sequencer, hold)
+     - East tiles to the core's east edge, over the tile rows
+     - 2 x 6
+     - 298 x 236 um
+   * - Top
+     - North and south bands (read capture, write registers, statistics
+       datapath)
+     - Tiles to the SRAM row, across the core
+     - 12 x 1 each
+     - 249 x 299 um
+   * - Top
+     - Register port
+     - Mean of the ``reg_*`` pins, 30 um in from the core's east edge
+     - 1
+     -
+   * - Top
+     - Hit FIFO
+     - Mean of the ``hit_*`` pins, 30 um in from the core's east edge
+     - 1
+     -
+
+The top's regions are bounded by the tiles' and SRAMs' instance boxes, as
+in Strips. At these pitches every point of a region lies within 195 um of a
+grid point (half the diagonal of the grid cell). The tile keeps its
+clusters out of the 120 um along its pin edge, where the input and output
+registers, their port buffers and the hold repair's delay cells crowd the
+rows. In trial ``tile-spares-1`` a column of clusters 60 to 100 um from
+that edge, one of them beside the soft blockage at the pin corner, left
+detailed routing with 82 violations after seven iterations, where
+``tile-finish-9`` had 16 and cleared them at its ninth. A register at the
+pins is then up to about 210 um from a grid point.
+
+The spare cells add to the cell area at placement and take no space from
+the outline, which stays as fixed at RTL freeze (see Area and outline).
+The floorplan check measures the starting utilization at the floorplan
+stage, before the spares are inserted, and allows the placed utilization
+up to 12 points above the starting target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Tile
+     - Top
+   * - Clusters
+     - 16
+     - 68
+   * - Spare cells, tie cells included
+     - 272
+     - 1,156
+   * - Spare cell area
+     - 4,586.8 um\ :sup:`2`
+     - 19,493.9 um\ :sup:`2`
+   * - Share of the fixed core
+     - 1.00% of 460,821 um\ :sup:`2`
+     - 0.27% of 7,174,606 um\ :sup:`2`
+   * - Placed utilization, 1.0 and with spares
+     - 60.9% (``tile-finish-9``), 61.9% (``tile-spares-2``)
+     - 49.3% (``top-finish-5``), 49.5% (``top-place-spares-1``)
+   * - Placed utilization allowed
+     - 70%
+     - 60%
+   * - Final utilization, 1.0 and with spares
+     - 64.4% (``tile-finish-9``), 65.5% (``tile-spares-2``)
+     - 51.4% (``top-finish-5``), not built with spares
+
+The utilizations are computed as in Area and outline, with ``make
+utilization`` on each trial's placed and final database. Both trials ran in
+a build folder of their own, on four threads, so their layouts differ from
+those of the project's runs by more than the spare cells.
+``tile-spares-2`` passes every sign-off check, equivalence, LVS, gate
+simulation and structure included, but the comparison of the hand-off
+views, which that build folder lacks.
+
+The placement stage inserts the clusters just before global placement
+(``flow/scripts/spares.tcl``). Each spare cell is placed ``LOCKED`` and
+marked dont_touch, so that no legalization, repair, tree, ECO or fill step
+moves, resizes or removes it. A spare cell must be ``LOCKED``, not
+``FIRM``, because placement frees every ``FIRM`` cell after global
+placement to release the registers that the floorplan fixed at the SRAM
+and port pins. Scan stitching and the scan shift check leave out every
+flop named ``spare_``, and placement's check of the timing setup leaves out
+the spare flops' clock pins, which have no clock by design. In
+``tile-spares-2`` every spare cell kept its type, place, orientation,
+status and connections from placement to the final layout.
+
+Spare cells are named ``spare_`` followed by the region, the cluster
+number and the cell, for example ``spare_center_column_5_nand2_1_0``, and
+their tie cells and tie nets likewise. ``make spares LEVEL=bce_tile`` (or
+``bce_top``) lists the spare cells of a routed level by region, with the
+lower left corner of each in microns, its type and its orientation, and
+counts each type in each region.
+
+The same step places the tie cell pairs of the ``ID`` register's revision
+field at the top (``u_revision``, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
+for each bit). The four pairs form one row, each high cell abutting its low
+cell, bit 0 first, 50 um in from the core's east edge at the mean height of
+the ``reg_*`` pins. They are ``LOCKED`` and dont_touch like the spare cells,
+and the floorplan stage's tie cell sharing leaves them alone. The placement
+stage stops when the RTL holds the revision wrapper and the top does not
+have exactly eight such cells.
+
 
 Clocks and scan
 ===============
