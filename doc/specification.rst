@@ -1587,7 +1587,7 @@ clusters out of the 120 um along its pin edge, where the input and output
 registers, their port buffers and the hold repair's delay cells crowd the
 rows. In trial ``tile-spares-1`` a column of clusters 60 to 100 um from
 that edge, one of them beside the soft blockage at the pin corner, left
-detailed routing with 82 violations after seven iterations, where
+detailed routing with 82 violations after its seventh iteration, where
 ``tile-finish-9`` had 16 and cleared them at its ninth. A register at the
 pins is then up to about 210 um from a grid point.
 

@@ -890,3 +890,39 @@ clock-tree or earlier views and are not kept.
      - 19,512 / 36,732
      - 297,162 / 903,910
      - release_run_2.rst
+   * - tile-spares-1
+     - 94593ee
+     - bce_tile
+     - route, stopped in detailed routing's eighth iteration with 82 violations left; spare clusters up to 60 um from the pin edge
+     - +0.305 (cts)
+     - 0
+     - -
+     - -
+     - 82
+     - 19,713 (cts)
+     - 301,265 (cts)
+     - spares_1.rst
+   * - tile-spares-2
+     - 5cc922a
+     - bce_tile
+     - finish and signoff: every check passes but rebuilt (no hand-off views in its build folder); 272 spare cells
+     - +0.129 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - -
+     - 0
+     - 19,841
+     - 302,384
+     - spares_1.rst
+   * - top-place-spares-1
+     - 5cc922a
+     - bce_top
+     - cts, on tile-spares-2's views; 1,156 spare cells; placement +0.089 ns
+     - -0.176 (cts)
+     - -0.530
+     - -
+     - -
+     - -
+     - 36,803 (cts)
+     - 907,723 (cts)
+     - spares_1.rst

@@ -73,8 +73,8 @@ set place_timing_driven 1
 # placed within spare_reach_um of its grid point. None goes within 120 um of the pin edge,
 # which is the most crowded part of the tile. With a column of clusters 60 to 100 um from
 # that edge, one of them beside the soft blockage at the pin corner, detailed routing still
-# held 82 violations after seven iterations (trial tile-spares-1), where tile-finish-9 held
-# 16 and cleared them at its ninth.
+# held 82 violations after its seventh iteration (trial tile-spares-1), where tile-finish-9
+# held 16 and cleared them at its ninth.
 set spare_cells {
   sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_nor2_1 2
   sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_a21oi_1 1 sg13g2_buf_4 1
