@@ -1677,14 +1677,16 @@ their tie cells and tie nets likewise. ``make spares LEVEL=bce_tile`` (or
 lower left corner of each in microns, its type and its orientation, and
 counts each type in each region.
 
-The same step places the tie cell pairs of the ``ID`` register's revision
-field at the top (``u_revision``, a ``sg13g2_tiehi`` and a ``sg13g2_tielo``
-for each bit). The four pairs form one row, each high cell abutting its low
-cell, bit 0 first, 50 um in from the core's east edge at the mean height of
-the ``reg_*`` pins. They are ``LOCKED`` and dont_touch like the spare cells,
-and the floorplan stage's tie cell sharing leaves them alone. The placement
-stage stops when the RTL holds the revision wrapper and the top does not
-have exactly eight such cells.
+The same step places the tie cell pairs of the metal revision at the top
+(see Metal revision), found by their cells and the name ``u_revision``. The
+four pairs form one row, each high cell abutting its low cell, bit 0 first,
+50 um in from the core's east edge at the mean height of the ``reg_*``
+pins, beside the register block. They are ``LOCKED`` and dont_touch like
+the spare cells, and the floorplan stage's tie cell sharing leaves them
+alone. The placement stage stops when the RTL holds the revision wrapper
+and the top does not have exactly eight such cells. In
+``top-place-spares-2`` the row runs from (2,945.28, 1,141.56) um to
+(2,960.64, 1,145.34) um.
 
 
 Clocks and scan

@@ -926,3 +926,15 @@ clock-tree or earlier views and are not kept.
      - 36,803 (cts)
      - 907,723 (cts)
      - spares_1.rst
+   * - top-place-spares-2
+     - 96a8a26
+     - bce_top
+     - place, with the metal revision's RTL; 1,156 spare cells and the 8 revision tie cells in pairs beside the register port; flow setup slack +0.078 ns with scan enable free
+     - +0.243
+     - 0
+     - -
+     - -
+     - -
+     - 32,104
+     - 763,080
+     - spares_1.rst

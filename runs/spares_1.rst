@@ -94,5 +94,23 @@ tree stage that followed left every spare cell as placed.
      - 0
      - -
 
+``top-place-spares-2`` repeated the top's synthesis, floorplan and
+placement with the metal revision's RTL merged in (commit 96a8a26). The
+stage scripts were run by hand into a build folder of their own, since the
+merge changed the tie cell sharing script, on which make would have rebuilt
+the tile first. Synthesis gave 36,716 cells. The four tie pairs were placed
+as one row of abutting cells, bit 0 first, each ``LOCKED`` and dont_touch,
+the used cell of each bit driving its load and the other left without one::
+
+    spares: 8 revision tie cells placed in pairs, fixed
+    rev: u_regs.u_revision.g_bit\[0\].u_high sg13g2_tiehi 2945.28 1141.56 R0 LOCKED dont_touch=1 output=2 pins
+    rev: u_regs.u_revision.g_bit\[0\].u_low sg13g2_tielo 2947.2 1141.56 R0 LOCKED dont_touch=1 output=1 pins
+
+Placement reads +0.243 ns in functional mode and +0.078 ns with scan enable
+free, and ``make check-floorplan`` on it passes as before. Before the RTL was
+merged, a trial floorplan of the top with eight synthesized tie cells named
+as the pairs placed them the same way, and with seven the placement script
+stopped (``spares: 7 revision tie cells found, 8 expected``).
+
 The top was not routed with its spare cells, and the tile's hand-off views
 were not rebuilt.
