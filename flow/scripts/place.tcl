@@ -43,6 +43,10 @@ if {![info exists output_buffer_cell]} {
 buffer_ports_where {^scan_(in|out)\[} 0 $input_buffer_cell $output_buffer_cell
 place_port_buffers $output_buffer_cell $input_buffer_cell
 
+# Put in the spare cells, clear of the port buffers
+source flow/scripts/spares.tcl
+insert_spares
+
 # Hold the scan ports' nets through global placement. The timing-driven placer's repair
 # buffers long nets and keeps the buffers: at the top it drove each scan input that feeds a
 # tile's chain through a buffer 850 um from the pin, which then stood as the port's buffer
@@ -132,7 +136,7 @@ foreach net {VDD VSS} {
 
 # Check that every endpoint is constrained and every register clocked, as the flow times them
 set setup_report $build_dir/reports/place_check_setup.txt
-if {![check_setup -verbose > $setup_report]} {
+if {![check_setup_but_spares $setup_report]} {
   error "place: unconstrained or unclocked paths:\n[exec cat $setup_report]"
 }
 
@@ -141,7 +145,7 @@ report_stage place
 
 # Check again in functional mode, which report_stage left set, then read the shift mode's
 # constraints for names that match nothing
-if {![check_setup -verbose > $setup_report]} {
+if {![check_setup_but_spares $setup_report]} {
   error "place: unconstrained or unclocked paths in functional mode:\n[exec cat $setup_report]"
 }
 read_sdc_checked $sdc_shift
