@@ -46,11 +46,11 @@ them.
 Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 south edge, at least two routing tracks apart. The bits of a bus are not in
 bit order along the edge, so take the position of each bit from the
-abstract. Every output is driven by an ``sg13g2_buf_8`` inside the block
-and is timed into a load of 30 fF, and every input is timed from an
-``sg13g2_buf_4``. The timing views are accurate near that load. If you load
-an output much more heavily, allow for the wire inside the block as given in
-Timing views. The pins ``s_axis_tdata[63:60]`` lead to nothing inside the
+abstract. Every input and every output has an ``sg13g2_buf_2`` of its own,
+fixed in the first rows inside the pin's edge, so the wire from the buffer
+to the pin is short (see Timing views for its length and resistance). Each
+output is timed into a load of 30 fF and can drive up to 0.6 pF, the
+buffer's limit, and every input is timed from an ``sg13g2_buf_4``. The pins ``s_axis_tdata[63:60]`` lead to nothing inside the
 block, because bits 63:60 of a beat are ignored.
 
 The table below is written by ``scripts/pin_table.py`` from the DEF of the
@@ -361,75 +361,45 @@ Every port meets its budget.
 Timing views
 ============
 
-The Liberty view of each level at each corner is checked against that
-level's own timing by ``make check-liberty``. The check opens the finished
-database with its extracted parasitics at the same corner, takes off the
-derates, the uncertainty, the port delays and the port loads, which the view
-leaves out, and compares the view's arcs with the timer's figures. It takes
-six setup arcs, six hold arcs and six clock-to-output arcs of each view, the
-three largest of each kind and three spread over the rest, and reads the
-clock-to-output arcs at the first load above the pin's own capacitance,
-which is the second load of every table here, and at the table's largest
-load. It allows 5 ps, and 25 ps at the largest load, because the view
-keeps the port net's wire delay at the net's own load and so leaves out the
-net's resistance into your load. It also confirms that neither level has a
-path from an input to an output, as the views have no combinational arc.
+Each level's Liberty view at each corner is written in two steps by ``make
+tile-views`` and ``make handoff``. ``write_timing_model`` first writes the
+setup, hold and clock-to-output arcs of the level. It gives each output the
+driving cell's own delay table, as if your load sat on that cell's pin, and
+so leaves out the wire from the port buffer to the pin. With the buffer at
+its pin that wire is short but not free: it holds the buffer's via stack,
+about 40 ohm of Via1 and Via2 at 20 ohm each, and up to @@TILE_RMAX@@ ohm in
+the tile and @@TOP_RMAX@@ ohm in the top where the route took more vias.
+``flow/scripts/view_outputs.tcl`` then times every clock-to-output arc again
+at every load of its table, with the level's own timer, the port's
+extracted net and the load on the pin, and writes those delays and the
+slews at the pin into the view. Entries below the pin's own capacitance,
+which no external load reaches, move with the first entry above it. The
+re-timed delays differ from ``write_timing_model``'s by up to @@RETIME@@.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+The Liberty view is then checked against the level's own timing by ``make
+check-liberty``. The check opens the finished database with its extracted
+parasitics at the same corner, takes off the derates, the uncertainty, the
+port delays and the port loads, which the view leaves out, and compares
+the view's arcs with the timer's figures. It takes six setup arcs, six hold
+arcs and six clock-to-output arcs of each view, the three largest of each
+kind and three spread over the rest, and reads the clock-to-output arcs at
+the first load above the pin's own capacitance and at the table's largest
+load. It allows 5 ps, and 25 ps at the largest load. Because the
+clock-to-output tables are now timed by the same timer in the same setting,
+the check of those arcs shows that the re-timing step worked; it is not an
+independent model of the wire. The setup and hold arcs still come from
+``write_timing_model`` alone.
 
-   * - Arcs compared at each corner
-     - ``bce_tile`` (973 arcs in the view)
-     - ``bce_top`` (418 arcs in the view)
-   * - Setup and hold
-     - 0.00 ps worst difference, passed
-     - 0.00 ps worst difference, passed
-   * - Clock to output, second load (0.047 pF in the tile, 0.187 pF in
-       the top)
-     - 1.39 ps worst difference, passed
-     - 4.19 ps worst difference, passed
-   * - Clock to output, largest load (0.6 pF in the tile, 2.4 pF in the
-       top, 25 ps allowed)
-     - 30.33 ps at slow, 27.14 ps at typical and 25.84 ps at fast, failed
-       on ``scan_out[2]`` (slow, typical) and ``met_value[18]`` (fast)
-     - 207.99 ps at slow, 205.05 ps at typical and 198.49 ps at fast,
-       failed on 11 or 12 of the 12 compared at each corner, worst on
-       ``hit_data[0]``
-   * - Input-to-output paths in the level
-     - none
-     - none
+@@LIBERTY_TABLE@@
 
-The check ran as ``make check-liberty`` on the views of ``tile-finish-9``
-and ``top-finish-5`` and failed on both levels, at the largest load only.
-At the second load of each table the views agree with the level's own
-timing within 1.4 ps in the tile and 4.2 ps in the top. At the largest load
-the level's own timing gives a later clock-to-output than the view, by up
-to 30.3 ps on the tile's outputs at 0.6 pF and 208.0 ps on the top's at
-2.4 pF. The difference grows with the load, and these tables reach further
-than the previous ones. The top's outputs are now driven by
-``sg13g2_buf_8`` cells, so its tables reach 2.4 pF, where they reached
-0.6 pF with the ``sg13g2_buf_2`` outputs of ``top-finish-4`` (33.9 ps
-there). The tile's tables reach 0.6 pF, where those of ``tile-finish-8``
-reached 0.3 pF.
-
-The difference was traced on four of the top's outputs. On three of them,
-``hit_data[0]`` (123.6 ohm), ``scan_out[18]`` (71.8 ohm) and
-``hit_data[40]`` (45.1 ohm), it is 0.70 to 0.73 x R x C at 2.4 pF, where R
-is the resistance of the wire and vias from the output buffer to the pin in
-the slow SPEF and C is the load. The views' arcs do not carry this term,
-because each view keeps the port net's delay at the net's own load.
-``reg_rdata[14]`` (163.3 ohm, 36.8 ps at 2.4 pF) does not fit the term,
-which would give far more there, and its difference is not explained. The
-other outputs compared and the tile's outputs were not traced.
-
-Treat the views as accurate at loads near the budgeted 30 fF. If an output
-drives a large load on the chip, add 0.7 x R x C to the view's
-clock-to-output, with R read from the port net in the level's delivered
-SPEF, or keep a margin of that size in the output's budget. Where you need
-the exact figure of a heavily loaded output, time the path with the level's
-delivered netlist and SPEF instead of its view.
-
+Every output's table ends at 0.6 pF, the limit of its ``sg13g2_buf_2``.
+Drive a larger load on the chip through a buffer of your own. Above a few
+hundred femtofarads the timer's delay calculator changes method where the
+net's capacitance next to the driver falls under a thousandth of the load,
+and it then reads the wire's delay about 0.7 x R x C, well above what a
+transistor-level simulation of the buffer gives (about 0.22 x R x C on two
+of version 1.0's nets). The views follow the timer, so they err on the
+slow side there.
 
 Resets
 ======

@@ -50,7 +50,7 @@ insert_spares
 # Hold the scan ports' nets through global placement. The timing-driven placer's repair
 # buffers long nets and keeps the buffers: at the top it drove each scan input that feeds a
 # tile's chain through a buffer 850 um from the pin, which then stood as the port's buffer
-# (trial top-place-s11-d).
+# (trial top-place-s11-e).
 set scan_port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

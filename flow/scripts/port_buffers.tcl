@@ -297,9 +297,9 @@ proc place_port_buffers {output_cell input_cell} {
   return $missing
 }
 
-# Hold a net whose only loads are hardened blocks' pins. At the top a scan input that feeds a
-# tile's chain directly is such a net, and the long-wire repair took its port buffer out and
-# drove the port with a buffer of its own 215 um from the pin (trial top-place-s11-b).
+# Hold a net whose only loads are hardened blocks' pins: at the top, a scan input that feeds
+# a tile's chain directly. It carries shift data alone, so the port's buffer drives the
+# tile's pin with no repair buffer between them.
 proc hold_block_net {net} {
   if {$net eq "NULL"} {
     return
