@@ -521,6 +521,32 @@ off in the SRAM wrapper, so the block offers no memory test through them.
      - ``top-signoff-5``, ``tile-signoff-7``
 
 
+Spare cells and metal revision
+==============================
+
+Both levels hold spare cells for a fix after tape-out that changes the
+metal and via layers alone. Each cluster holds two scan flops with reset
+(``sg13g2_sdfrbpq_1``), a clock gate (``sg13g2_slgcp_1``), a two-input mux,
+an XOR, two NAND and two NOR gates, an AND-OR-invert gate, two inverters
+and a four-drive buffer, with their inputs on tie cells and their outputs
+open. The tile holds 16 clusters, 272 cells in all, and the top 68 clusters,
+1,156 cells, over the strips, the center column, the bands beside the SRAMs,
+the register port and the hit FIFO. The specification, section Spare cells,
+gives the plan. The cells are named ``spare_`` followed by the region and
+the cluster, are fixed and ``dont_touch``, and are in no scan chain. ``make
+spares LEVEL=bce_top`` (or ``bce_tile``) lists those of a routed level by
+region, with the lower left corner of each in microns, its type and its
+orientation. A spare flop's clock pin is tied low, so wire the clock to it
+as part of the fix, and time the change with the level's netlist and SPEF.
+
+Bits 3:0 of the ``ID`` register hold the metal revision, 1 in this release.
+Each bit is driven by one of a pair of tie cells, a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` side by side in one row beside the register port, named
+``u_regs.u_revision.g_bit[N].u_high`` and ``u_low``. To mark a metal
+revision, move each bit's connection to the other cell of its pair on the
+metal and via layers. The Obelisk-BCE interface gives the register.
+
+
 Antenna at the ports
 ====================
 

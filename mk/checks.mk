@@ -31,3 +31,10 @@ cell-groups:
 	    || exit 1; \
 	done
 .PHONY: cell-groups
+
+# Distance of each port buffer from its pin and the wire resistance between them, both levels
+.PHONY: port-wires
+port-wires:
+	for level in bce_tile bce_top; do \
+	  LEVEL=$$level $(OPENROAD) -exit -no_init -threads 1 scripts/port_wires.tcl 2>&1 | grep '^port_wires' || exit 1; \
+	done

@@ -938,3 +938,51 @@ clock-tree or earlier views and are not kept.
      - 32,104
      - 763,080
      - spares_1.rst
+   * - tile-place-s11
+     - 0f53296
+     - bce_tile
+     - cts, stopped in hold repair (RSZ-3009 on win_taps[11]); port buffers fixed at their pins, instances dont_touch
+     - +0.021 (place)
+     - 0
+     - -
+     - -
+     - -
+     - 18,716 (place)
+     - 280,497 (place)
+     - port_buffers_1.rst
+   * - tile-finish-10
+     - f782208
+     - bce_tile
+     - finish and views (trial, scratch changes: port nets dont_touch); 520 port buffers, median 44.3 ohm from the pin; Liberty check of the written views 18.5 / 19.0 / 37.3 ps at 0.6 pF, 0.00 ps after re-timing
+     - +0.392
+     - 0
+     - +0.05 (cts)
+     - -
+     - 0
+     - 19,512
+     - 297,340
+     - port_buffers_1.rst
+   * - top-place-s11-a to -f
+     - f782208 to f78e88f, with changes not yet committed
+     - bce_top
+     - place, six trials of the port buffers at the top's pins; each stopped or failed the floorplan check (see the record)
+     - +0.119 to +0.129 where placed
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - -
+     - port_buffers_1.rst
+   * - top-place-s11-g
+     - e367f17
+     - bce_top
+     - place, with the spare cells and the revision RTL; 267 port buffers within their bounds (worst 41.97 um)
+     - +0.258
+     - 0
+     - -
+     - -
+     - -
+     - 32,021
+     - -
+     - port_buffers_1.rst

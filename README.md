@@ -148,9 +148,11 @@ place. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 | `make pin-table`, `make docs` | The top's generated pin table for the integration notes; every document rendered, failing on a warning |
 | `make tile-views` | The tile's LEF and its Liberty view for each corner, one corner a session (`TILE_VIEW_STAGE=cts` takes them from the clock-tree stage, so the top can start early) |
 | `make signoff` | Both levels to GDS and their hand-off views, `signoff run` on each level, then the project checks below; fails if any step fails |
+| `make release` | The release run: `make signoff`, `make handoff`, then `signoff run --release` on each level with its own `--out` (`build/signoff/LEVEL_release`); fails if any step fails. `make signoff` runs the two levels' sign-off one after the other, beside the project checks |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode of both levels into `build/handoff/LEVEL/` (`handoff/README.md`) |
 | `make handoff-update` | `make handoff`, then a copy of its LEF and Liberty views into `handoff/` for committing |
 | `make check-liberty` | Each level's Liberty views against its own timing at the ports, one corner a session |
+| `make port-wires` | Distance of each port buffer from its pin and the resistance between them in the slow SPEF, worst and median, into `build/LEVEL/reports/port_wires.txt` |
 | `make scan-shift`, `make scan-shift-top`, `make four-state` | Scan shift through every chain of the routed tile, and of the routed top with the tile's netlist in each instance; four-state reset simulation of the routed top |
 | `make flat-sta`, `make idle-power`, `make ir-sum`, `make topmetal2` | Flat timing across the hierarchy at every corner and mode, idle against full-load power, IR drop summed over the levels, no shape on TopMetal2 |
 | `make utilization`, `make check-floorplan` | Utilizations as the specification defines them; placed design and flow settings against the floorplan and scan targets |
