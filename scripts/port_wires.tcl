@@ -44,10 +44,18 @@ while {[gets $file line] >= 0} {
     dict set names "*$index" [string map {\\ {}} $name]
     continue
   }
-  if {[regexp {^\*D_NET (\S+) } $line -> id]} {
-    set net [expr {[dict exists $names $id] ? [dict get $names $id] : $id}]
-    set wanted [dict exists $buffers $net]
+  if {[regexp {^\*D_NET (\S+) } $line]} {
+    set net ""
+    set wanted 0
     set section net
+    continue
+  }
+  if {$section eq "net" && [regexp {^\*P (\S+) } $line -> port]} {
+    set port [string map {\\ {}} $port]
+    if {[dict exists $buffers $port]} {
+      set net $port
+      set wanted 1
+    }
     continue
   }
   if {!$wanted} continue
