@@ -12,17 +12,14 @@ SRAMs line the north and south edges. The block runs on ``core_clk``
 and draws nothing on TopMetal2, which is left to the chip. What the ports
 and registers do is specified in the Obelisk-BCE interface.
 
-Both levels pass sign-off in their latest runs, ``tile-signoff-7`` on layout
-``tile-finish-9`` and ``top-signoff-5`` on layout ``top-finish-5``, each with
-the verdict SIGNOFF PASS. These runs were made in the project's build folder.
-The release run of version 1.0, ``release-run-2``, built both levels again
-from a clean checkout of commit 274b862 with ``make signoff`` and
-``make handoff``, byte for byte the same, and ``signoff run --release`` gave
-SIGNOFF PASS on each level. The Obelisk-BCE release notes give its steps. One of the project's own checks fails on
-these layouts (see Open items). Each section keeps the figures that a
-layout, sign-off or check run measures in one table, with the run that made
-each figure. Sizes, budgets and rules outside these tables are fixed by the
-specification and the constraints.
+Version 1.1 is the block of this note. Both levels pass sign-off on their
+layouts ``tile-finish-11`` and ``top-finish-6``, which ``release-run-3``
+built, with the verdict SIGNOFF PASS in the release run ``release-run-4``,
+in ``make signoff`` and again under ``signoff run --release``, and every
+project check passes. The Obelisk-BCE release notes give the run's steps.
+Each section keeps the figures that a layout, sign-off or check run measures
+in one table, with the run that made each figure. Sizes, budgets and rules
+outside these tables are fixed by the specification and the constraints.
 
 
 Outline and pins
@@ -55,7 +52,7 @@ block, because bits 63:60 of a beat are ignored.
 
 The table below is written by ``scripts/pin_table.py`` from the DEF of the
 finished top (``make pin-table PIN_RUN=NAME``, which reads
-``build/bce_top/final.def``), here from ``top-finish-5``.
+``build/bce_top/final.def``), here from ``top-finish-6``.
 
 .. include:: integration_pins.rst
 
@@ -367,14 +364,16 @@ setup, hold and clock-to-output arcs of the level. It gives each output the
 driving cell's own delay table, as if your load sat on that cell's pin, and
 so leaves out the wire from the port buffer to the pin. With the buffer at
 its pin that wire is short but not free: it holds the buffer's via stack,
-about 40 ohm of Via1 and Via2 at 20 ohm each, and up to @@TILE_RMAX@@ ohm in
-the tile and @@TOP_RMAX@@ ohm in the top where the route took more vias.
+about 40 ohm of Via1 and Via2 at 20 ohm each, and up to 85.5 ohm in
+the tile and 129.9 ohm in the top where the route took more vias.
 ``flow/scripts/view_outputs.tcl`` then times every clock-to-output arc again
 at every load of its table, with the level's own timer, the port's
 extracted net and the load on the pin, and writes those delays and the
 slews at the pin into the view. Entries below the pin's own capacitance,
-which no external load reaches, move with the first entry above it. The
-re-timed delays differ from ``write_timing_model``'s by up to @@RETIME@@.
+which no external load reaches, move with the first entry above it. On
+``tile-finish-11`` and ``top-finish-6`` the re-timing moved the tables by up
+to 20.3 ps in the tile and 31.4 ps in the top, both at 0.6 pF and at the
+fast corner; the record of ``release-run-3`` gives the shift at every load.
 
 The Liberty view is then checked against the level's own timing by ``make
 check-liberty``. The check opens the finished database with its extracted
@@ -390,7 +389,42 @@ the check of those arcs shows that the re-timing step worked; it is not an
 independent model of the wire. The setup and hold arcs still come from
 ``write_timing_model`` alone.
 
-@@LIBERTY_TABLE@@
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Arcs compared at each corner
+     - ``bce_tile``
+     - ``bce_top``
+   * - Setup and hold
+     - 0.00 ps worst difference, passed
+     - 0.00 ps worst difference, passed
+   * - Clock to output, second load (0.047 pF)
+     - 0.00 ps worst difference, passed
+     - 0.00 ps worst difference, passed
+   * - Clock to output, largest load (0.6 pF, 25 ps allowed)
+     - 0.00 ps worst difference, passed
+     - 0.00 ps worst difference, passed
+   * - Input-to-output paths in the level
+     - none
+     - none
+
+The check ran as ``make check-liberty`` on the views of ``tile-finish-11``
+and ``top-finish-6`` in ``release-run-3`` and ``release-run-4``.
+
+.. list-table:: Port buffer to pin (``make port-wires``, slow SPEF)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``bce_tile`` (521 ports)
+     - ``bce_top`` (267 ports)
+   * - Distance, worst and median
+     - 16.7 um and 10.6 um
+     - 42.9 um (``scan_in[11]``, beside an SRAM halo) and 15.4 um
+   * - Resistance, worst and median
+     - 85.5 ohm (``win_taps[137]``) and 44.3 ohm
+     - 129.9 ohm (``reg_rdata[21]``) and 47.0 ohm
 
 Every output's table ends at 0.6 pF, the limit of its ``sg13g2_buf_2``.
 Drive a larger load on the chip through a buffer of your own. Above a few
@@ -638,28 +672,16 @@ estimates.
 Open items
 ==========
 
-One of the project's own checks fails on ``top-finish-5`` with
-``tile-finish-9``, and it stands in the pending list under its own key.
-Every sign-off check passes at both levels, so no sign-off key stands there.
-Flat timing across the hierarchy, which stood in the list on the previous
-layouts, passes on these (+0.137 ns of setup at the slow corner and
-+0.014 ns of hold at the fast corner, ``make flat-sta`` on
-``top-finish-5``).
+Nothing stands in the pending list. Every sign-off check passes at both
+levels, and so does every project check, the check of the Liberty views
+among them (``release-run-4``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 54 22
-
-   * - Pending list key
-     - Figure and cause
-     - Run
-   * - ``check_liberty``
-     - At the largest load of each clock-to-output table (0.6 pF in the
-       tile's views, 2.4 pF in the top's) the level's own timing gives up
-       to 30.3 ps (tile, ``scan_out[2]`` at slow) and 208.0 ps (top,
-       ``hit_data[0]`` at slow) more than the views, against 25 ps allowed.
-       On three of the top's outputs the difference is about 0.7 x R x C
-       of the wire from the output buffer to the pin, which the views'
-       arcs do not carry (see Timing views). At the second load of each
-       table every arc is within 4.2 ps.
-     - ``make check-liberty`` on ``top-finish-5`` and ``tile-finish-9``
+Two figures are over their plan without being a sign-off item. The top's
+own cells number 37,560 by the flow's count, over the specification's
+ceiling of 34,000; sign-off's size check counts 23,830 with buffers and tie
+cells aside, against its bar of 51,000, and passes. The tile's slack at the
+fast corner is +0.048 ns of hold and the top's +0.047 ns, which leaves little
+room for a change that adds wire to a hold path. The views at loads above a
+few hundred femtofarads follow the timer's delay calculator, which reads
+the buffer-to-pin wire more slowly there than a transistor-level simulation
+(see Timing views).

@@ -12,52 +12,53 @@ SRAMs.
 
 ![Routed bce_top: feeder and statistics SRAMs along the north and south edges, the four tiles around the center column, ingress strip west, hit FIFO and register port east](runs/bce_top_final.png)
 
-The picture is the routed top of `top-finish-5`, whose layout the release run
-rebuilt byte for byte, drawn from its GDS by
-`scripts/layout_picture.py` as `make pictures-final` draws it: the west strip
-of 100 um, the center column of 924 um and the east strip of 596 um, with the
-SRAMs along the north and south edges. `runs/bce_tile_final.png` shows the
-routed tile.
+The picture is the routed top of `top-finish-6`, the layout of version 1.1,
+drawn from its GDS by `scripts/layout_picture.py` as `make pictures-final`
+draws it: the west strip of 100 um, the center column of 924 um and the east
+strip of 596 um, with the SRAMs along the north and south edges.
+`runs/bce_tile_final.png` shows the routed tile of `tile-finish-11`.
 
 ## Targets and results
 
-Version 1.0 is released at commit 274b862. Its release run,
-`release-run-2` (`runs/release_run_2.rst`), ran `make signoff` and
-`make handoff` on a clean checkout of that commit with an empty build folder,
-then `signoff run --release` on each level. Both levels give SIGNOFF PASS in `make signoff` and again under
-`--release`, and every project check passes except the Liberty check, so
-`make signoff` itself ends with `signoff: FAIL` on that check alone. Both layouts are
-byte for byte those of `tile-finish-9` and `top-finish-5`, which were built
-and signed off first in the project's build folder (`runs/tile_route_7.rst`,
-`runs/top_route_6.rst`); every run is listed in `runs/runs.rst`.
+Version 1.1 is released at commit 37fb35c. Its release run, `release-run-4`
+(`runs/release_run_4.rst`), was `make release` on a clean clone with an
+empty build folder: `make signoff`, `make handoff`, then `signoff run
+--release` on each level. Both levels give SIGNOFF PASS in `make signoff`
+and again under `--release`, and every project check passes, the Liberty
+check included. The layouts are byte for byte those of `tile-finish-11` and
+`top-finish-6`, built first by `release-run-3` (`runs/release_run_3.rst`),
+from which the committed views and `runs/signoff.csv` come. Version 1.0
+stays buildable from its own commit, 274b862. Every run is listed in
+`runs/runs.rst`.
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `rebuilt` and `record` included; SIGNOFF PASS under `--release` | release-run-2 |
-| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed, `rebuilt`, `levels` and `record` included; SIGNOFF PASS under `--release` | release-run-2 |
-| Setup, bce_tile, func, slow / typical / fast | 0 | +0.177 / +1.416 / +2.088 ns | release-run-2 |
-| Hold, bce_tile, slow / typical / fast | 0 | +0.220 / +0.116 / +0.053 ns | release-run-2 |
-| Setup, bce_top, func, slow / typical / fast | 0 | +0.374 / +1.833 / +2.486 ns; shift met by over 25 ns | release-run-2 |
-| Hold, bce_top, slow / typical / fast | 0 | +0.114 / +0.101 / +0.048 ns; recovery and removal met in both modes | release-run-2 |
-| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.158 ns at slow, clock slew 54.8 ps at typical; `core_clk` median insertion 3.524 ns at slow routed, register spread 0.481 ns, SRAMs 0.93 to 1.08 ns ahead of their registers | `make clock-table` on top-finish-5 (equal layout) and release-run-2 |
-| Flat timing across the hierarchy, func and shift | 0 | setup +0.137 ns at slow, hold +0.014 ns at fast | release-run-2 (`make flat-sta`) |
-| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | release-run-2 (bench) |
+| Sign-off, bce_tile | SIGNOFF PASS | @@TILE_VERDICT@@ | release-run-4 |
+| Sign-off, bce_top | SIGNOFF PASS | @@TOP_VERDICT@@ | release-run-4 |
+| Setup, bce_tile, func, slow / typical / fast | 0 | +0.327 / +1.500 / +2.150 ns | release-run-4 |
+| Hold, bce_tile, slow / typical / fast | 0 | +0.201 / +0.105 / +0.048 ns | release-run-4 |
+| Setup, bce_top, func, slow / typical / fast | 0 | +0.370 / +1.797 / +2.441 ns; shift met by over 25 ns | release-run-4 |
+| Hold, bce_top, slow / typical / fast | 0 | +0.151 / +0.100 / +0.047 ns; recovery and removal met in both modes | release-run-4 |
+| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.149 ns at slow (`core_clk`, functional), clock slew 40.9 ps at typical | release-run-4 |
+| Flat timing across the hierarchy, func and shift | 0 | setup +0.097 ns at slow, hold +0.026 ns at fast | release-run-4 (`make flat-sta`) |
+| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | release-run-4 (bench) |
 | Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same |
-| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | release-run-2 (`make latency`) |
-| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | release-run-2 (`make utilization-stages`) |
+| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | release-run-4 (`make latency`) |
+| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | release-run-4 (`make utilization-stages`) |
 | Starting utilization, top | 48%, 1.25:1 | 48.3% (outline fixed at 48.0%: core 2,993.76 x 2,396.52 um) | same |
-| Cells, bce_tile (routed) | ceiling 30,000 | 19,512 | `make cell-groups` on tile-finish-9 and top-finish-5, equal to release-run-2's layouts |
-| Cells, bce_top's own (routed) | ceiling 34,000 | 36,732 by the flow's count, over the ceiling; `signoff`'s size check counts 23,933 with buffers and ties aside and passes | same; release-run-2 |
-| Placed cells in all, four tiles and the top | about 77,000 | 114,780 (4 x 19,512 + 36,732) at T = 3, the lowest accepted T (specification, section Cell counts) | same |
-| Static IR drop, bce_tile / bce_top | 1.5% each | 0.074% / 0.090% (sign-off, ideal supplies at the pins) | release-run-2 |
-| Static IR drop summed over the levels | 3% a rail | 0.850% (VDD) and 0.590% (VSS), slow corner | release-run-2 (`make ir-sum`) |
-| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | release-run-2 |
-| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 281.4 fF against 300) | release-run-2 |
-| Idle standard-cell power | at most 15% of full load | 10.18% (idle 7.037 mW against 69.158 mW) | release-run-2 (`make idle-power`) |
-| Full-load power | none set | bce_top 68.1 mW, bce_tile 10.35 mW, on the workload at typical | release-run-2 |
-| Coverage, lines and branches | 90% | bce_top 99.18%, 97.05%; bce_tile 100%, 100% | release-run-2 |
-| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | release-run-2 |
-| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | every setup, hold and clock-to-output arc within 4.2 ps at the tables' second load; at the largest load the top's outputs up to 208.0 ps and the tile's up to 30.3 ps slower in the level's own timing; fails (own check, pending) | release-run-2 (`make check-liberty`) |
+| Cells, bce_tile (routed) | ceiling 30,000 | 19,767, of which 272 spare cells and their ties | release-run-4 (sign-off's placed cells) |
+| Cells, bce_top's own (routed) | ceiling 34,000 | 37,560 by the flow's count, over the ceiling, of which 1,156 spare cells and their ties; `signoff`'s size check counts 23,830 with buffers and ties aside and passes | same |
+| Placed cells in all, four tiles and the top | about 77,000 | 116,628 (4 x 19,767 + 37,560) at T = 3, the lowest accepted T (specification, section Cell counts) | same |
+| Static IR drop, bce_tile / bce_top | 1.5% each | 0.060% / 0.081% (sign-off, ideal supplies at the pins) | release-run-4 |
+| Static IR drop summed over the levels | 3% a rail | 0.733% (VDD) and 0.689% (VSS), slow corner | release-run-4 (`make ir-sum`) |
+| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | release-run-4 |
+| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 266.7 fF against 300) | release-run-4 |
+| Idle standard-cell power | at most 15% of full load | 11.00% | release-run-4 (`make idle-power`) |
+| Full-load power | none set | bce_top 67.3 mW, bce_tile 10.25 mW, on the workload at typical | release-run-4 |
+| Coverage, lines and branches | 90% | bce_top 99.18%, 97.05%; bce_tile 100%, 100% | release-run-4 |
+| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | release-run-4 |
+| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | 0.00 ps on every arc compared, at every corner of both levels | release-run-4 (`make check-liberty`) |
+| Port buffer to pin, worst / median | bound of the floorplan check | tile 16.7 / 10.6 um and 85.5 / 44.3 ohm; top 42.9 / 15.4 um and 129.9 / 47.0 ohm (slow SPEF) | release-run-4 (`make port-wires`, `make check-floorplan-all`) |
 
 ## Closed and open
 
