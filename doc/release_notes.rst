@@ -10,6 +10,46 @@ rest of the logic and six 512x64 SRAMs and is the block that you place on the
 chip.
 
 
+Version 1.1
+===========
+
+Version 1.1 keeps the function, the targets, the outline and the pin
+placement of version 1.0 and changes the hand-off in four ways.
+
+- Every input and output of both levels has an ``sg13g2_buf_2`` fixed at its
+  own pin, in the first rows inside the pin's edge. In version 1.0 the port
+  buffers lay where global placement put them, up to 178 um and 404 ohm
+  from their pins, and the top's outputs were ``sg13g2_buf_8``.
+- Each level's Liberty view has its clock-to-output tables timed again on
+  the extracted layout at every load, so that they carry the wire from the
+  port buffer to the pin. Every arc of both levels' views now agrees with
+  the level's own timing, and the project's Liberty check passes.
+- Both levels hold spare cells for a metal-only fix: 16 clusters (272
+  cells) in the tile and 68 (1,156 cells) in the top. ``make spares`` lists
+  them.
+- Bits 3:0 of the ``ID`` register are a metal revision field, driven by
+  pairs of tie cells that a change of the metal and via layers alone can
+  swap. ``ID`` still reads 0x4243_4531.
+
+``make release`` is the release run: ``make signoff``, ``make handoff``,
+then ``signoff run --release`` on each level with its own ``--out``, and it
+fails if any step fails. The release run of version 1.1, ``release-run-4``,
+was that target on a clean clone of commit 05de65c with an empty build
+folder. Before its sign-off step the clone was brought to commit 49be12a,
+which adds only the sign-off record (``runs/signoff.csv``) of the same
+layouts and empties the pending list. @@RELEASE_VERDICT@@ The layouts were
+built first by ``release-run-3``, whose record, ``runs/release_run_3.rst``,
+compares them with those of version 1.0, and the record of the release run
+is ``runs/release_run_4.rst``.
+
+@@RELEASE_TABLE@@
+
+Since each level's stages run at a fixed thread count (6 for the tile, 8
+for the top), you can repeat the release run on any machine with the tools
+that the README names, and the layouts come out byte for byte the same.
+Version 1.0 stays buildable from its own commit, 274b862.
+
+
 Version 1.0
 ===========
 
@@ -26,44 +66,6 @@ whole ends with ``signoff: FAIL`` on that check alone. Both layouts are byte
 for byte those of ``tile-finish-9`` and ``top-finish-5``, which were built
 and signed off first in the project's build folder. The record of the run
 is ``runs/release_run_2.rst``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - Step of ``release-run-2``
-     - Verdict or result
-     - Time
-   * - Tile, synthesis to views
-     - routed to GDS, no router violation
-     - 33 minutes
-   * - Top, synthesis to GDS, and both hand-offs
-     - routed to GDS, no router violation; views equal to the committed ones
-     - 58 minutes
-   * - ``signoff run``, ``bce_tile``
-     - SIGNOFF PASS, 30 checks passed
-     - 4 minutes
-   * - ``signoff run``, ``bce_top``
-     - SIGNOFF PASS, 32 checks passed
-     - 34 minutes
-   * - Project checks
-     - every check passes except ``check-liberty``
-     - 39 minutes
-   * - ``make handoff``
-     - exit 0
-     - under a minute
-   * - ``signoff run --release``, ``bce_tile``
-     - SIGNOFF PASS, 30 checks passed
-     - 5 minutes
-   * - ``signoff run --release``, ``bce_top``
-     - SIGNOFF PASS, 32 checks passed (the kit's extra DRC rules not run,
-       as for every release of over 10,000 cells)
-     - 12 minutes
-
-Since version 1.0 is built from commit 274b862 alone, you can repeat the
-release run on any machine with the tools that the README names. Each
-level's stages run at a fixed thread count (6 for the tile, 8 for the top),
-and at those counts the layouts come out byte for byte the same.
 
 
 Delivered
@@ -115,9 +117,9 @@ With the views come these parts of the repository:
 Figures
 =======
 
-All figures are from ``release-run-2`` at commit 274b862: the sign-off runs
-of ``make signoff`` and its project checks. Limits are the specification's,
-and those of coverage and mutants are sign-off's bars.
+All figures are from ``release-run-4``: the sign-off runs of ``make
+signoff`` and its project checks. Limits are the specification's, and those
+of coverage and mutants are sign-off's bars.
 
 .. list-table::
    :header-rows: 1
@@ -129,27 +131,27 @@ and those of coverage and mutants are sign-off's bars.
      - Step
    * - Setup, ``bce_tile``, slow, typical and fast corners
      - 0 ns
-     - +0.177, +1.416 and +2.088 ns
+     - +0.327, +1.500 and +2.150 ns
      - ``signoff run``, tile
    * - Hold, ``bce_tile``, slow, typical and fast corners
      - 0 ns
-     - +0.220, +0.116 and +0.053 ns
+     - +0.201, +0.105 and +0.048 ns
      - ``signoff run``, tile
    * - Setup, ``bce_top``, slow, typical and fast corners
      - 0 ns
-     - +0.374, +1.833 and +2.486 ns
+     - +0.370, +1.797 and +2.441 ns
      - ``signoff run``, top
-   * - Hold and removal, ``bce_top``, fast corner
+   * - Hold, ``bce_top``, slow, typical and fast corners
      - 0 ns
-     - +0.048 ns and +0.059 ns
+     - +0.151, +0.100 and +0.047 ns
      - ``signoff run``, top
    * - Port skew and clock slew, ``bce_top``
      - 0.5 ns and 150 ps
-     - 0.158 ns at slow and 54.8 ps at typical
+     - 0.149 ns at slow and 40.9 ps at typical
      - ``signoff run``, top
    * - Timing across the hierarchy, flat, every corner and mode
      - 0 ns
-     - setup +0.137 ns at slow, hold +0.014 ns at fast
+     - setup +0.097 ns at slow, hold +0.026 ns at fast
      - ``make flat-sta``
    * - Throughput
      - 319 cycles a segment, 94.0 Msps
@@ -165,25 +167,26 @@ and those of coverage and mutants are sign-off's bars.
      - ``make utilization-stages``
    * - Cells of ``bce_tile`` and of ``bce_top``'s own
      - 30,000 and 34,000 planned
-     - 19,512 and 36,732 by the flow's count, the top's over its plan.
-       Sign-off's size check passes with 16,950 and 23,933, buffers and
-       ties aside, against its bars of 45,000 and 51,000.
-     - ``make cell-groups``, ``signoff run``
+     - 19,767 and 37,560 by the flow's count, with 272 and 1,156 spare
+       cells, the top's over its plan. Sign-off's size check passes with
+       16,950 and 23,830, buffers and ties aside, against its bars of
+       45,000 and 51,000.
+     - ``signoff run``
    * - Static IR drop, tile and top, each
      - 1.5%
-     - 0.074% and 0.090%
+     - 0.060% and 0.081%
      - ``signoff run``
    * - Static IR drop summed over the levels, VDD and VSS
      - 3% a rail
-     - 0.850% and 0.590%
+     - 0.733% and 0.689%
      - ``make ir-sum``
    * - Idle standard-cell power
      - 15% of full load
-     - 10.18%
+     - 11.00%
      - ``make idle-power``
    * - Power at full load, ``bce_top`` with its tiles, and ``bce_tile``
      - none
-     - 68.12 mW and 10.35 mW
+     - 67.27 mW and 10.25 mW
      - ``signoff run``
    * - DRC, tile and top
      - no marker
@@ -203,28 +206,22 @@ and those of coverage and mutants are sign-off's bars.
      - ``signoff run``
    * - Liberty views against each level's own timing
      - 5 ps, 25 ps at the largest load
-     - within 4.2 ps at each table's second load; at the largest load up
-       to 208.0 ps (top, 2.4 pF) and 30.3 ps (tile, 0.6 pF), open
+     - 0.00 ps on every arc compared, at both levels and every corner
      - ``make check-liberty``
+   * - Port buffer to pin, worst and median, tile and top
+     - the floorplan check's bound
+     - 16.7 and 10.6 um, 42.9 and 15.4 um; 85.5 and 44.3 ohm, 129.9 and
+       47.0 ohm in the slow SPEF
+     - ``make check-floorplan-all``, ``make port-wires``
 
 
 Open items
 ==========
 
-One of the project's own checks fails, and it stands in the pending list
-(``check_liberty``). Sign-off does not judge it, so both levels are signed
-off with it open. The Obelisk-BCE integration notes, section Open items,
-give it with its figures.
-
-- The Liberty views' clock-to-output arcs are within 4.2 ps of each level's
-  own timing at loads up to 0.187 pF (top) and 0.047 pF (tile). At the
-  largest load of each table, 2.4 pF for the top's ``sg13g2_buf_8``
-  outputs and 0.6 pF for the tile's ``sg13g2_buf_2`` outputs, the level's
-  own timing is up to 208.0 ps and 30.3 ps slower. On three of the top's
-  outputs the difference is 0.70 to 0.73 times the load times the
-  resistance from the output buffer to the pin, the delay of that wire into
-  the load, which the views do not carry. ``reg_rdata[14]`` does not fit
-  that and is not explained. At a large load, add that term from the
-  delivered SPEF or allow for it in the budget.
-- The top's own cells number 36,732 by the flow's count, over the
-  specification's plan of 34,000 (section Cell counts gives the reason).
+Nothing stands in the pending list. The top's own cells number 37,560 by
+the flow's count, over the specification's plan of 34,000 (section Cell
+counts gives the reason); sign-off's size check passes. The mutant of the
+center's ``input_metric`` without its reset, which no test can catch, is
+proved to change no output of the center (``tests/formal/center_reset``),
+and ``signoff`` still lists it among the survivors, since its own proof
+works on the whole top.

@@ -227,4 +227,41 @@ would have missed the 25 ps at the top's largest load. The first entry,
 Project checks
 --------------
 
-@@PROJECT_CHECKS@@
+Every project check of ``make signoff`` passed on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``utilization-stages``
+     - tile 57.7% / 61.9% / 65.4%, top 48.3% / 49.5% / 51.5% at floorplan,
+       placement and finish
+   * - ``check-floorplan-all``
+     - passed; port buffers within their bounds (tile worst 17.33 um
+       against 20.58 um, top worst 41.97 um against its pin's 43.74 um)
+   * - ``latency``
+     - 9 cycles on every tile
+   * - ``scan-shift``, ``scan-shift-top``
+     - tile chains of 379 and 380; top chains of 584 to 586 (23 on
+       ``core_clk``, 16 of them through a tile's chain) and 87 on
+       ``reg_clk``; spare flops on no chain
+   * - ``four-state``
+     - no control output unknown after reset
+   * - ``flat-sta``
+     - setup +0.097 ns at slow, hold +0.026 ns at fast; shift setup
+       +25.110 ns
+   * - ``check-liberty``
+     - 0.00 ps on every arc compared, both levels, every corner
+   * - ``idle-power``
+     - idle 11.00% of full load, limit 15%
+   * - ``ir-sum``
+     - VDD 0.733%, VSS 0.689%, limit 3% a rail
+   * - ``topmetal2``
+     - no shape on TopMetal2 in either GDS
+
+``make port-wires``, run on the same layouts after the run, gave the
+port-buffer figures of the table above. It first stopped on 16 of the top's
+``scan_out`` ports, whose nets carry another name than the port in the
+SPEF (``scan_out[0]19976``); the script now finds each net by its port
+entry.

@@ -986,3 +986,27 @@ clock-tree or earlier views and are not kept.
      - 32,021
      - -
      - port_buffers_1.rst
+   * - release-run-3
+     - e367f17, then f47d4a3
+     - both
+     - make release in a clone with an empty build folder (--record on the levels' sign-off, uncommitted); first attempt stopped after the tile's antenna miss (202.39 against 200 on one net); second attempt at f47d4a3: tile-finish-11 and top-finish-6, every sign-off check passing but rebuilt (1.0's views committed) and the top's levels; every project check passes, check-liberty at 0.00 ps
+     - +0.327 / +0.370
+     - 0
+     - +0.048 / +0.047
+     - 0
+     - 0
+     - 19,767 / 37,560
+     - 301,706 / 909,987
+     - release_run_3.rst
+   * - release-run-4
+     - 05de65c, then 49be12a
+     - both
+     - @@RUN4@@
+     - +0.327 / +0.370
+     - 0
+     - +0.048 / +0.047
+     - 0
+     - 0
+     - 19,767 / 37,560
+     - 301,706 / 909,987
+     - release_run_4.rst
