@@ -20,14 +20,17 @@ strip of 596 um, with the SRAMs along the north and south edges.
 
 ## Targets and results
 
-Version 1.1 is released at commit 37fb35c. Its release run, `release-run-4`
-(`runs/release_run_4.rst`), was `make release` on a clean clone with an
-empty build folder: `make signoff`, `make handoff`, then `signoff run
---release` on each level. Both levels give SIGNOFF PASS in `make signoff`
+Version 1.1 is released at commit 49be12a. Its release run, `release-run-4`
+(`runs/release_run_4.rst`), was `make release` on a clean clone of 05de65c
+with an empty build folder: `make signoff`, `make handoff`, then `signoff
+run --release` on each level. Before its sign-off step the clone was
+brought to 49be12a, which adds only the sign-off record of the same layouts
+and empties the pending list. Both levels give SIGNOFF PASS in `make signoff`
 and again under `--release`, and every project check passes, the Liberty
 check included. The layouts are byte for byte those of `tile-finish-11` and
 `top-finish-6`, built first by `release-run-3` (`runs/release_run_3.rst`),
-from which the committed views and `runs/signoff.csv` come. Version 1.0
+from which the committed views and `runs/signoff.csv` come. Commits after
+49be12a change only the README, `doc/`, `runs/` and `handoff/README.md`. Version 1.0
 stays buildable from its own commit, 274b862. Every run is listed in
 `runs/runs.rst`.
 
@@ -80,28 +83,35 @@ Closed:
   ECO stage on the extracted wires. The ECO's repair reads wire capacitance
   at twice the kit's figures and the top's repairs use no one-drive buffer,
   which cleared the last capacitance misses (`runs/top_route_5.rst`). Its
-  outputs are driven by eight-drive buffers (`runs/top_route_6.rst`).
+  outputs are driven by two-drive buffers at their pins (1.1).
 - Flat timing across the hierarchy passes at every corner and mode.
 - Hand-off views of both levels in `handoff/`, rebuilt by the release run
   and passing their `[[rebuilt]]` checks.
 - Version 1.0: the release run on a clean checkout (`runs/release_run_2.rst`).
+- Version 1.1: every port buffer fixed at its own pin, held there by the
+  floorplan check, whose bound the specification derives
+  (`runs/port_buffers_1.rst`); the views' clock-to-output tables timed
+  again on the extracted layout, so that the Liberty check passes at every
+  corner; spare cells at both levels (`runs/spares_1.rst`); the metal
+  revision field in `ID`; antenna repair in the tile's ECO stage; and
+  `make release`, whose run on a clean clone released 1.1
+  (`runs/release_run_3.rst`, `runs/release_run_4.rst`).
 - Tests for the surviving mutants: the tile root gate's enable (an assertion
   that the tile's metrics hold while no window is in it), and unit checks
   for the statistics and feeder macro accesses and the forwarding carry,
   which no port shows.
 
-Open (the first is in `signoff/pending`):
+Open (nothing is in `signoff/pending`):
 
-- The Liberty check. At the largest load of each clock-to-output table
-  (2.4 pF for the top's eight-drive outputs, 0.6 pF for the tile's two-drive
-  outputs) the level's own timing reads up to 208.0 ps (top) and 30.3 ps
-  (tile) slower than its views, against 25 ps. On three of the four compared
-  top outputs the difference is 0.70 to 0.73 times the load times the
-  resistance from the output buffer to the pin, a delay that the views' arcs
-  do not carry; `reg_rdata[14]` does not fit that and is not explained. At
-  the loads near the budgeted 30 fF the views are within 4.2 ps.
-- The top's cell count (36,732 by the flow's count) is over the ceiling of
-  34,000; `signoff`'s size check passes.
+- The top's cell count (37,560 by the flow's count, 1,156 of them spare
+  cells and their ties) is over the ceiling of 34,000; `signoff`'s size
+  check passes.
+- The Liberty check now compares the views with the same timer that timed
+  their clock-to-output tables, so for those arcs it shows that the
+  re-timing worked rather than testing an independent model. At loads of a
+  few hundred femtofarads and more the timer's delay calculator reads the
+  buffer-to-pin wire more slowly than a transistor-level simulation of two
+  nets of version 1.0 (`runs/port_buffers_1.rst`).
 - Mutant survivors of the top's bench, which no port shows: a statistics
   forwarding carry and a spurious macro read, caught by
   `tests/unit/center/tb_stats.sv`, and a ring-writer stage flag, caught by
