@@ -86,26 +86,26 @@ over the block on every layer and check density with the block in place.
      - Value
      - Run
    * - Static IR drop of the top, VDD and VSS (limit 1.5%)
-     - 0.090% and 0.090%
-     - ``top-signoff-5``
+     - 0.079% and 0.081%
+     - ``top-signoff-6``
    * - Static IR drop of the tile, VDD and VSS (limit 1.5%)
-     - 0.067% and 0.074%
-     - ``tile-signoff-7``
+     - 0.060% and 0.054%
+     - ``tile-signoff-8``
    * - Static IR drop summed over the levels, VDD and VSS, slow corner,
        data nets at 0.2 transitions a cycle (limit 3%)
-     - 0.850% and 0.590%, with 129.00 mW in the top and 18.50 mW in each
+     - 0.733% and 0.689%, with 128.00 mW in the top and 18.60 mW in each
        tile
-     - ``make ir-sum`` on ``top-finish-5`` and ``tile-finish-9``
+     - ``make ir-sum`` on ``top-finish-6`` and ``tile-finish-11``
    * - Power at full load, 16-carrier workload, typical corner
-     - 68.12 mW: 26.41 mW in the top's own cells, 41.41 mW in the four
-       tiles (10.35 mW each), about 0.3 mW in the six SRAMs
-     - ``top-signoff-5``, tiles from ``tile-signoff-7``
+     - 67.27 mW: 25.96 mW in the top's own cells, 41.02 mW in the four
+       tiles (10.25 mW each), about 0.3 mW in the six SRAMs
+     - ``top-signoff-6``, tiles from ``tile-signoff-8``
    * - Idle standard-cell power against full load (limit 15%)
-     - 7.04 mW against 69.16 mW, 10.18%
-     - ``make idle-power`` on ``top-finish-5`` and ``tile-finish-9``
+     - 7.515 mW against 68.339 mW, 11.00%
+     - ``make idle-power`` on ``top-finish-6`` and ``tile-finish-11``
    * - Shapes on TopMetal2
      - none in either level's GDS
-     - ``make topmetal2`` on ``top-finish-5`` and ``tile-finish-9``
+     - ``make topmetal2`` on ``top-finish-6`` and ``tile-finish-11``
 
 
 Clocks
@@ -155,7 +155,7 @@ Each tile's pipeline registers hang below a clock gate at the tile's clock
 pin, the root gate, which stops them while no window is in the tile. The two
 template-bank gates sit beside it on the same pin. These gates add to the
 tile's insertion delay, so the top's tree reaches each tile's clock pin
-earlier by that delay, and the tile registers are clocked within 0.08 ns of
+earlier by that delay, and the tile registers are clocked within 0.04 ns of
 the mean of the top's ``core_clk`` registers (last row of the table below).
 The tiles are inside the block, so your tree sees only ``core_clk``. Every
 clock gate takes ``scan_en`` as its test enable, so all gated clocks run
@@ -177,69 +177,69 @@ slow and fast corners only.
      - Fast
      - Run
    * - ``core_clk`` insertion delay, mean over its registers
-     - 3.342 ns
-     - 2.143 ns
-     - 1.475 ns
-     - ``top-signoff-5``
+     - 3.268 ns
+     - 2.098 ns
+     - 1.444 ns
+     - ``top-signoff-6``
    * - ``core_clk`` late arrival, earliest to latest of the top's 7,378
        registers
-     - 3.263 to 3.744 ns
+     - 3.212 to 3.659 ns
      - not measured
-     - 1.452 to 1.664 ns
-     - ``make clock-table`` on ``top-finish-5``
+     - 1.432 to 1.604 ns
+     - ``make clock-table`` on ``top-finish-6``
    * - ``core_clk`` port skew, ``func`` (sign-off's limit 0.5 ns)
-     - 0.158 ns
-     - 0.094 ns
-     - 0.055 ns
-     - ``top-signoff-5``
-   * - ``core_clk`` port skew, ``shift`` (sign-off's limit 1.2 ns)
-     - 0.235 ns
-     - 0.152 ns
+     - 0.149 ns
      - 0.109 ns
-     - ``top-signoff-5``
-   * - ``reg_clk`` insertion delay, mean over its registers
-     - 0.750 ns
-     - 0.474 ns
-     - 0.314 ns
-     - ``top-signoff-5``
-   * - ``reg_clk`` late arrival, earliest to latest of its 87 registers
-     - 0.700 to 0.868 ns
-     - not measured
-     - 0.295 to 0.354 ns
-     - ``make clock-table`` on ``top-finish-5``
-   * - ``reg_clk`` port skew, ``func`` (sign-off's limit 0.6 ns)
+     - 0.077 ns
+     - ``top-signoff-6``
+   * - ``core_clk`` port skew, ``shift`` (sign-off's limit 1.2 ns)
+     - 0.217 ns
+     - 0.126 ns
      - 0.083 ns
-     - 0.051 ns
-     - 0.034 ns
-     - ``top-signoff-5``
+     - ``top-signoff-6``
+   * - ``reg_clk`` insertion delay, mean over its registers
+     - 0.662 ns
+     - 0.424 ns
+     - 0.286 ns
+     - ``top-signoff-6``
+   * - ``reg_clk`` late arrival, earliest to latest of its 87 registers
+     - 0.654 to 0.735 ns
+     - not measured
+     - 0.284 to 0.314 ns
+     - ``make clock-table`` on ``top-finish-6``
+   * - ``reg_clk`` port skew, ``func`` (sign-off's limit 0.6 ns)
+     - 0.039 ns
+     - 0.024 ns
+     - 0.015 ns
+     - ``top-signoff-6``
    * - Input capacitance of ``core_clk`` and ``reg_clk``
-     - 18.5 fF, 23.0 fF
-     - 19.3 fF, 23.3 fF
-     - 20.4 fF, 23.9 fF
-     - views of ``top-finish-5``
+     - 18.5 fF, 21.6 fF
+     - 19.3 fF, 22.1 fF
+     - 20.4 fF, 22.8 fF
+     - views of ``top-finish-6``
    * - Tile insertion delay, root gate included, mean over its registers
-     - 1.470 ns
+     - 1.471 ns
      - 0.926 ns
      - 0.620 ns
-     - ``tile-signoff-7``
+     - ``tile-signoff-8``
    * - Tile port skew (sign-off's limit 0.3 ns)
-     - 0.129 ns
-     - 0.080 ns
-     - 0.054 ns
-     - ``tile-signoff-7``
+     - 0.092 ns
+     - 0.061 ns
+     - 0.045 ns
+     - ``tile-signoff-8``
    * - Late arrival at the four tile clock pins
-     - 2.003 to 2.011 ns
+     - 2.024 to 2.039 ns
      - not measured
-     - 0.887 to 0.894 ns
-     - ``make clock-table`` on ``top-finish-5``
+     - 0.890 to 0.902 ns
+     - ``make clock-table`` on ``top-finish-6``
    * - Tile registers (pin arrival and the tile's insertion delay) against
        the mean of the top's ``core_clk`` registers
-     - -0.078 to -0.070 ns
+     - +0.016 to +0.032 ns
      - not measured
-     - -0.052 to -0.045 ns
-     - ``make clock-table`` on ``top-finish-5``
+     - -0.016 to -0.003 ns
+     - ``make clock-table`` on ``top-finish-6``
 
-The views of ``top-finish-5`` are the abstract and timing views that the
+The views of ``top-finish-6`` are the abstract and timing views that the
 flow's view stage (``flow/scripts/views.tcl``, as ``make handoff`` runs it)
 writes from that run's database. The views committed under
 ``handoff/bce_top/`` are these files.
@@ -325,7 +325,8 @@ starts or ends at a port, in ``func``. The sign-off report names only the
 worst path of each kind of check at each corner, so each figure covers a
 group of ports. Where the worst path of a kind lies inside the block, the
 table gives its slack as a bound. At the typical and fast corners the
-block's worst setup path starts at ``hit_ready`` (+1.833 ns and +2.486 ns).
+block's worst setup path starts at ``hit_ready`` (+1.797 ns and +2.441 ns in
+``top-signoff-6``).
 Every port meets its budget.
 
 .. list-table::
@@ -338,21 +339,21 @@ Every port meets its budget.
      - Run
    * - Every output (worst: ``hit_valid`` for setup, ``reg_rdata[11]``
        for hold)
-     - +2.704 ns
-     - +0.119 ns
-     - ``top-signoff-5``
-   * - Every input (worst for hold: ``reg_addr[5]``)
-     - at least +0.374 ns, the block's worst setup, which lies inside it
-     - +0.048 ns
-     - ``top-signoff-5``
+     - +2.494 ns
+     - +0.143 ns
+     - ``top-signoff-6``
+   * - Every input (worst for hold: ``reg_addr[3]``)
+     - at least +0.370 ns, the block's worst setup, which lies inside it
+     - +0.049 ns
+     - ``top-signoff-6``
    * - ``core_rst_n`` at its reset synchronizer
-     - +2.227 ns
+     - +2.108 ns
      - not checked
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - ``reg_rst_n`` at its reset synchronizer
-     - at least +2.227 ns
-     - +0.059 ns
-     - ``top-signoff-5``
+     - at least +2.108 ns
+     - +0.047 ns
+     - ``top-signoff-6``
 
 
 Timing views
@@ -485,11 +486,11 @@ section Resets at the ports.
        minimum lengths
      - ``s_axis_tready``, ``hit_valid`` and ``reg_ack`` known at every
        clock edge from the assertion of reset on, passed
-     - ``make four-state`` on ``top-finish-5``
+     - ``make four-state`` on ``top-finish-6``
    * - Removal in ``shift``, worst of both resets, slow and fast
-     - +0.242 ns and +0.059 ns, both on ``reg_rst_n`` at its reset
+     - +0.215 ns and +0.047 ns, both on ``reg_rst_n`` at its reset
        synchronizer
-     - ``top-signoff-5``
+     - ``top-signoff-6``
 
 
 Scan and test
@@ -536,23 +537,23 @@ off in the SRAM wrapper, so the block offers no memory test through them.
    * - Length of chains 0 to 15
      - 584 to 586 flops: a tile chain of 379 or 380, then 205 or 206 top
        flops
-     - ``make scan-shift-top`` in ``release-run-2``
+     - ``make scan-shift-top`` on ``top-finish-6``
    * - Length of chains 16 to 22
      - 585 flops
-     - ``make scan-shift-top`` in ``release-run-2``
+     - ``make scan-shift-top`` on ``top-finish-6``
    * - Length of chain 23
      - 87 flops
-     - ``make scan-shift-top`` in ``release-run-2``
+     - ``make scan-shift-top`` on ``top-finish-6``
    * - Scan shift through all 24 chains, the tile netlist in each instance
      - passed
-     - ``make scan-shift-top`` on ``top-finish-5``
+     - ``make scan-shift-top`` on ``top-finish-6``
    * - Scan shift through the tile's own 4 chains (two of 380 flops, two
        of 379)
      - passed
-     - ``make scan-shift`` on ``tile-finish-9``
+     - ``make scan-shift`` on ``tile-finish-11``
    * - Scan flops
      - 7,465 in the top, 1,518 in each tile
-     - ``top-signoff-5``, ``tile-signoff-7``
+     - ``top-signoff-6``, ``tile-signoff-8``
 
 
 Spare cells and metal revision
@@ -588,14 +589,14 @@ Sign-off's antenna check finds no net that breaks a rule in either level.
 That check sees only the block's own wires. The top's check reads each tile
 through its abstract, which gives the gate and diffusion area of every tile
 pin, as the top's abstract does for its own pins. Every signal input leads
-to one gate inside the block, most of them an ``sg13g2_buf_2``, and no diode
-sits on a net at a pin. The pin table gives these cells and their gate area
-for each port.
+to one gate inside the block, an ``sg13g2_buf_2``, or an ``sg13g2_buf_16``
+at ``core_clk`` and ``reg_clk``, and no diode sits on a net at a pin. The
+pin table gives these cells and their gate area for each port.
 
 The abstract carries the antenna figures of every pin that leads to a cell:
 ``ANTENNAMODEL OXIDE1`` with the gate area (``ANTENNAGATEAREA``) of each
 input and the diffusion area (``ANTENNADIFFAREA``) of each output's
-``sg13g2_buf_8``, on Metal1, as in the pin table. Your antenna check can
+``sg13g2_buf_2``, on Metal1, as in the pin table. Your antenna check can
 therefore count the gates behind the pins. The four unused pins
 ``s_axis_tdata[63:60]`` carry no figure.
 
@@ -608,18 +609,18 @@ therefore count the gates behind the pins. The four unused pins
      - Run
    * - Nets that break an antenna rule in the top
      - none
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - Nets that break an antenna rule in the tile
      - none
-     - ``tile-signoff-7``
+     - ``tile-signoff-8``
    * - Antenna diodes on a net at a pin of the top
      - none
-     - pin table of ``top-finish-5``
+     - pin table of ``top-finish-6``
    * - Pins with antenna figures in the abstract
-     - 17 inputs with 1.451 um\ :sup:`2`, 100 with 0.213 um\ :sup:`2`, 29
-       with 0.109 um\ :sup:`2` of gate, 123 outputs with
-       2.827 um\ :sup:`2` of diffusion
-     - views of ``top-finish-5``
+     - 2 inputs (the clock pins) with 1.451 um\ :sup:`2` and 144 with
+       0.213 um\ :sup:`2` of gate, 123 outputs with 0.707 um\ :sup:`2`
+       of diffusion
+     - views of ``top-finish-6``
 
 
 Estimates
@@ -637,32 +638,33 @@ estimates.
      - Rests on
      - Run
    * - Slack of every path from or to an SRAM pin, among them the block's
-       worst hold paths at the slow and typical corners, +0.114 ns and
-       +0.101 ns into SRAM data inputs
+       worst hold path at the slow corner, +0.151 ns into an SRAM data
+       input
      - The kit's Liberty timing model of the macro at each corner
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - Hold at the SRAM inputs at the fast corner, no less than the block's
-       worst hold there (+0.048 ns, on a register port input)
+       worst hold check there (+0.049 ns, on a register port input)
      - The kit's fast model, characterized at -55 C and read against the
        cells' fast corner at -40 C
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - SRAM power (about 0.3 mW at full load) and the SRAMs' share of the
        current in the IR-drop figures
      - The kit's Liberty power tables
-     - ``top-signoff-5``, ``make idle-power``, ``make ir-sum``
+     - ``top-signoff-6``, ``make idle-power`` and ``make ir-sum`` on
+       ``top-finish-6``
    * - DRC and LVS inside the SRAMs
      - Not checked, since sign-off treats the macro as a black box and its
        layout is the kit's
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - The top's slack on paths through the tiles
      - Each tile's Liberty timing model. Flat timing across the hierarchy
        checks the same paths with the tile netlists, and finds at least
-       +2.333 ns of setup slack at the slow corner on every tile bus.
-     - ``top-signoff-5``, ``make flat-sta`` on ``top-finish-5``
+       +3.354 ns of setup slack at the slow corner on every tile bus.
+     - ``top-signoff-6``, ``make flat-sta`` on ``top-finish-6``
    * - Antenna on the top's nets into the tiles
      - The gate and diffusion areas of the tile's abstract, not the tile's
        own wires
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        and 0.88

@@ -9,7 +9,7 @@ one record per carrier and slot, which it also sends to the host DMA. It is
 built on IHP SG13G2 for a ``core_clk`` of 117.5 MHz (8.51 ns) and is hardened
 in two levels. The correlator tile ``bce_tile`` is hardened once and placed
 four times. The top ``bce_top`` holds the rest of the logic and six 512x64
-single-port SRAMs. The four tiles and the top place about 115,000 cells in
+single-port SRAMs. The four tiles and the top place about 117,000 cells in
 all (see Cell counts).
 
 The ports and registers are specified in the Obelisk-BCE interface. This
@@ -221,8 +221,8 @@ window register to the merged hit to 10 cycles, equal for every tile.
    * - Window register to merged hit
      - 9 cycles on every tile
      - Latency unit test (``make latency``, ``tests/unit/latency/run.sh``),
-       on the RTL of the four tiles and the center at commit 274b862, with
-       the project checks on ``tile-finish-9`` and ``top-finish-5``
+       on the RTL of the four tiles and the center at commit f47d4a3, in
+       the project checks of ``release-run-3``
 
 The four tiles are copies of one hardened block, so the latency is equal by
 construction. The test drives one matching window through each tile in turn
@@ -1027,37 +1027,37 @@ tile outlines unchanged, on the fixed core of 2,993.76 x 2,396.52 um
      - 48.23%
 
 ``top-floorplan-1`` gives the cell area of ``top-place-5`` again, from
-which the outline was fixed. The RTL built in ``top-finish-5`` has 7,465
-flops, and its floorplan stage starts at 674,612 um\ :sup:`2` of cells, 48.3%
-of the fixed core. ``make utilization-stages`` measures both levels of the
-final runs, computed as above:
+which the outline was fixed. The RTL built in ``top-finish-6`` has 7,465
+flops, and its floorplan stage starts at 672,324 um\ :sup:`2` of cells, 48.3%
+of the fixed core. ``make utilization-stages`` measures both levels of
+version 1.1 in ``release-run-3``, computed as above:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Stage
-     - Tile (``tile-finish-9``)
-     - Top (``top-finish-5``)
+     - Tile (``tile-finish-11``)
+     - Top (``top-finish-6``)
      - Starting target
    * - Floorplan
      - 57.7%
      - 48.3%
      - 58% and 48%
    * - Placed
-     - 60.9%
-     - 49.3%
+     - 61.9%
+     - 49.5%
      -
    * - Final layout
-     - 64.4%
-     - 51.4%
+     - 65.4%
+     - 51.5%
      -
 
-The cell area grows at placement by the port and repair buffers, and after
-placement by the clock tree, hold repair and the timing repair of the later
-stages. In the same runs the tile's cells take 265,802, 280,492 and 296,863
-um\ :sup:`2` at the three stages, and the top's own cells 674,612, 743,675
-and 898,513 um\ :sup:`2`.
+The cell area grows at placement by the spare cells and the port and repair
+buffers, and after placement by the clock tree, hold repair and the timing
+repair of the later stages. In the same layouts the tile's cells take
+265,802, 285,079 and 301,532 um\ :sup:`2` at the three stages, and the top's
+own cells 672,324, 759,684 and 905,235 um\ :sup:`2`.
 
 The second change gave ``ID`` its metal revision field (see Metal revision),
 because the review of version 1.0 found no way to mark a metal revision. It
@@ -1083,34 +1083,39 @@ Units).
      - Placed and routed
    * - Tile
      - 15,000
-     - 20,464, of which 1,518 flops (``tile-signoff-7``)
-     - 19,512 (``tile-finish-9``)
+     - 20,464, of which 1,518 flops (``tile-signoff-8``)
+     - 19,767 (``tile-finish-11``)
    * - Top's own cells
      - 17,000
-     - 36,932, of which 7,465 flops (``top-signoff-5``)
-     - 36,732 (``top-finish-5``)
+     - 36,706, of which 7,465 flops (``top-signoff-6``)
+     - 37,560 (``top-finish-6``)
    * - Four tiles and the top
      - 77,000
-     - 4 x 20,464 + 36,932 = 118,788
-     - 4 x 19,512 + 36,732 = 114,780
+     - 4 x 20,464 + 36,706 = 118,562
+     - 4 x 19,767 + 37,560 = 116,628
 
 The synthesis counts are sign-off's (``synth_cells``) on the synthesized
-netlists of the two runs, and the routed counts are those of ``make
-cell-groups`` below. The top's counts leave out the four tile and six SRAM
-instances, which the flow's synthesis report includes.
+netlists of the two runs, and the routed counts are sign-off's placed
+cells, which count the same cells as ``make cell-groups`` below. The top's
+counts leave out the four tile and six SRAM instances, which the flow's
+synthesis report includes.
 
 The locked sign-off limits plan 30,000 cells for the tile and 34,000 for the
-top's own, twice the estimates. The routed top has 36,732 cells, over that
+top's own, twice the estimates. The routed top has 37,560 cells, over that
 ceiling of 34,000. Sign-off's size check counts the synthesized netlist
 with buffers and tie cells set aside and allows 1.5 times the plan. It
-passes on both levels, with 16,950 cells in the tile (``tile-signoff-7``)
-and 23,933 at the top (``top-signoff-5``).
+passes on both levels, with 16,950 cells in the tile (``tile-signoff-8``)
+and 23,830 at the top (``top-signoff-6``).
 
 The routed cells fall into the groups below. The table is the output of
-``make cell-groups`` (``scripts/cell_groups.tcl``) on the two final layouts.
-The script sorts each cell by its library cell, and a buffer, inverter or
-delay cell further by the net that it drives and the name that the flow gave
-it. Fill and decap cells and the tile and SRAM instances are not counted.
+``make cell-groups`` (``scripts/cell_groups.tcl``) on the two layouts of
+version 1.0, on which it last ran. The script sorts each cell by its
+library cell, and a buffer, inverter or delay cell further by the net that
+it drives and the name that the flow gave it. Fill and decap cells and the
+tile and SRAM instances are not counted. The layouts of version 1.1 add the
+spare cells (272 in the tile and 1,156 at the top, see Spare cells) and hold
+521 and 267 port buffers (``make port-wires`` on the layouts of
+``release-run-3``).
 
 .. list-table::
    :header-rows: 1
@@ -1159,20 +1164,22 @@ The counts differ from the estimates for these reasons:
   (0.45 mm\ :sup:`2`).
 - The kit has no full-adder cell, so the adder trees of the tile are built
   from XOR, XNOR and majority gates. The tile's area is close to its
-  estimate (297,162 um\ :sup:`2` in ``tile-signoff-7`` against
+  estimate (301,706 um\ :sup:`2` in ``tile-signoff-8`` against
   0.30 mm\ :sup:`2`), but its cells are smaller on average (15 um\
   :sup:`2` against 20 um\ :sup:`2`), so there are more of them.
 - ABC's speed script adds buffers in synthesis, which the floorplan stage
   removes. With buffers and tie cells set aside, sign-off's size check
-  counts 16,950 of the tile's 20,464 synthesized cells and 23,933 of the
-  top's 36,932. Repair then buffers the nets again for fanout, slew,
+  counts 16,950 of the tile's 20,464 synthesized cells and 23,830 of the
+  top's 36,706. Repair then buffers the nets again for fanout, slew,
   capacitance and timing, and the flow buffers the ports. No repair at
-  either level uses the one-drive buffer ``sg13g2_buf_1``, and the top's
-  outputs are driven by eight-drive buffers (``sg13g2_buf_8``).
-- The clock trees and hold repair add 733 cells to the tile and 4,208 to the
-  top. The top's tree is the distribution described in Clock trees, with
-  its trunk, region buffers and delay pads, and its 94 clock gates are
-  cloned to 165 where their registers spread.
+  either level uses the one-drive buffer ``sg13g2_buf_1``, and every port
+  buffer of both levels is a two-drive buffer (``sg13g2_buf_2``, see Port
+  buffers).
+- In the layouts of version 1.0 the clock trees and hold repair add 733
+  cells to the tile and 4,208 to the top. The top's tree is the
+  distribution described in Clock trees, with its trunk, region buffers and
+  delay pads, and its 94 clock gates are cloned to 165 where their
+  registers spread.
 - Most repair buffers serve a few wide nets. In the earlier layouts
   ``tile-finish-8`` and ``top-finish-4``, 442 of the tile's 1,220 repair
   buffers drove the active template bank's outputs, which steer the terms
@@ -1190,9 +1197,11 @@ is why the routed tile has fewer cells than its synthesis. Plain synthesis
 of the tile on the typical library gave 13,722 cells at T = 3, near the
 estimate (see Units). The top's synthesis grew from 30,283 cells in the
 flow's report (``top-floorplan-2``) to 36,942 in ``top-finish-4``, mostly in
-ABC's buffers (3,344 against 9,685). Sign-off counts as many synthesized
-cells in those runs as in the present ones (20,464 in ``tile-signoff-6``
-and ``tile-signoff-7``, 36,932 in ``top-signoff-4`` and ``top-signoff-5``).
+ABC's buffers (3,344 against 9,685). Sign-off counted 20,464 synthesized
+cells of the tile in ``tile-signoff-6``, ``tile-signoff-7`` and
+``tile-signoff-8``, and 36,932 of the top in ``top-signoff-4`` and
+``top-signoff-5``. The top's RTL of version 1.1, with the metal revision,
+gives 36,706 (``top-signoff-6``).
 
 
 Floorplan
@@ -1300,18 +1309,18 @@ height less two SRAM heights and two halos, 2,396.52 - 2 x (191.3 + 10) =
 
 The budgets are the cell areas that each region held in ``top-finish-2``,
 before the clock tree, hold and repair buffers, and they add to 720,000 um\
-:sup:`2`. In ``top-finish-5`` the top's own cells take 743,675 um\ :sup:`2`
-at placement and 898,513 um\ :sup:`2` in the final layout (``make
-utilization-stages``). The gaps of about 160 um between the SRAMs of a row
+:sup:`2`. In ``top-finish-6`` the top's own cells take 759,684 um\ :sup:`2`
+at placement, spare cells included, and 905,235 um\ :sup:`2` in the final
+layout (see RTL freeze). The gaps of about 160 um between the SRAMs of a row
 also hold rows, which the table leaves out.
 The top is placed at a target density of 0.55, which leaves room to legalize
 the buffers of the clock tree and of hold repair beside the registers.
 
 No project check measures the utilization of each region on its own. For the
-whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.3%
-placed and 51.4% in the final layout of ``top-finish-5``, counted with the
-SRAMs and the tile outlines (see RTL freeze). ``make check-floorplan-all``
-finds no cell inside a macro halo in that layout.
+whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.5%
+placed and 51.5% in the final layout of ``top-finish-6`` (``release-run-3``),
+counted with the SRAMs and the tile outlines (see RTL freeze). ``make
+check-floorplan-all`` finds no cell inside a macro halo in that run.
 
 Tiles
 -----
@@ -1321,7 +1330,7 @@ in the east column (MY north, R180 south), so each copy faces the center
 column with its east edge. The channel between the two tiles of a column
 is plain routing, 40 um wide, and its rows are taken out, so no cell is
 placed there. ``make check-floorplan-all`` measures both channels of
-``top-finish-5`` at 40.3 um with no cell in them.
+``top-finish-6`` at 40.3 um with no cell in them (``release-run-3``).
 
 All signal pins of the tile are on its east edge, on Metal3, at least two
 tracks (0.84 um) apart. The flow spreads them evenly over the middle 70% of
@@ -1343,11 +1352,12 @@ Without the box this corner was filled to 37 to 101% of its area in 20 um
 squares at placement, and the router left 26 violations there after 2 h 19
 min (``tile-finish-6``). With it the squares held 16 to 96% (trial
 ``tile-s9-b``), and ``tile-finish-8`` routed with no violation in 18 minutes.
-``tile-finish-9`` routed with no violation as well. The blockage must be
-soft. A blockage that is not soft also binds legalization, which moved
-every cell out of the box and crowded its edges, and global routing then
-stopped on congestion around it (trial ``tile-s9-a``). Soft, it leaves the
-space to legalization, hold repair and the route stage's buffers.
+``tile-finish-9`` and ``tile-finish-11`` routed with no violation as well.
+The blockage must be soft. A blockage that is not soft also binds
+legalization, which moved every cell out of the box and crowded its edges,
+and global routing then stopped on congestion around it (trial
+``tile-s9-a``). Soft, it leaves the space to legalization, hold repair and
+the route stage's buffers.
 
 The tile's input and output registers sit at its pins, so inside the tile
 the window and metric paths are short. The port budgets of the tile give the
@@ -1389,36 +1399,49 @@ north edges one row for each pin within a buffer's width of another. Along
 the edge the bound is one row height, or one buffer width on the south and
 north edges, plus the distance from a pin beside the rows, as over a halo,
 to the nearest row that meets its edge. This gives 20.58 um on the tile's
-east edge and 25.38 um on the top's west and east edges. ``make
+east edge, 25.38 um on the top's west and east edges and 28.86 um on its
+south edge, plus up to 14.88 um for the top's pins beside the rows. ``make
 check-floorplan`` fails where a buffer lies beyond its bound, and
 ``tests/floorplan/run.sh`` moves one buffer 40 um inward to show it.
+
+In ``tile-finish-11`` the 521 port buffers lie at most 16.7 um from their
+pins (median 10.6 um), with at most 85.5 ohm of wire between them in the
+slow SPEF (median 44.3 ohm), and in ``top-finish-6`` the 267 lie at most
+42.9 um away (``scan_in[11]``, over an SRAM halo on the south edge; median
+15.4 um), with at most 129.9 ohm (median 47.0 ohm), as ``make port-wires``
+measures them on the layouts of ``release-run-3``.
 
 Layout
 ------
 
 You can draw both pictures again from the final GDS with ``make
-pictures-final``. Both layouts were built by make in the project's
-persistent build folder, ``tile-finish-9`` at commit d463657 and
-``top-finish-5`` at commit 736b040, and each level's inputs there are those
-of commit 274b862. Sign-off gives SIGNOFF PASS on each (``tile-signoff-7``
-and ``top-signoff-5``). The release run of version 1.0, ``release-run-2``,
-built both layouts again from a clean checkout of commit 274b862, byte for
-byte the same, and gave SIGNOFF PASS at both levels, also under
-``--release``.
+pictures-final``. The layouts of version 1.1, ``tile-finish-11`` and
+``top-finish-6``, were built by ``make release`` in ``release-run-3``, in a
+clone of the repository with an empty build folder, from the inputs of
+commit f47d4a3. Their sign-off runs ``tile-signoff-8`` and
+``top-signoff-6`` passed every check but two that could not pass yet:
+``rebuilt``, which compared the views of version 1.0 that were still
+committed, and the top's ``levels``, which reads the tile's verdict. The
+release run of version 1.1, ``release-run-4``, built both layouts again
+from a clean checkout of commit 05de65c, brought to 49be12a before its
+sign-off step, byte for byte the same, and gave SIGNOFF PASS at both
+levels, also under ``--release``. The layouts of version 1.0,
+``tile-finish-9`` and ``top-finish-5``, were released by ``release-run-2``
+at commit 274b862.
 
 .. figure:: ../runs/bce_top_final.png
    :width: 600px
    :alt: Routed top: feeder and statistics SRAMs along the north and south
          edges, the four tiles around the center column
 
-   The routed top of ``top-finish-5``, with the strips of 100, 924 and
+   The routed top of ``top-finish-6``, with the strips of 100, 924 and
    596 um.
 
 .. figure:: ../runs/bce_tile_final.png
    :width: 450px
    :alt: Routed tile, square, with its pins along the east edge
 
-   The routed tile of ``tile-finish-9``, as placed for tile 0, with its pins
+   The routed tile of ``tile-finish-11``, as placed for tile 0, with its pins
    on the east edge.
 
 Statistics sequencer
@@ -1462,7 +1485,7 @@ register through no more than a few gates: the operation fields, the slot
 phase and the sweep address out to the macro, and the result register back
 to the output FIFO and the host record latch, selected by the macro bit of
 the key. Sign-off's setup check on the routed top is the test of these
-budgets, and ``top-signoff-5`` passes it with a worst setup slack of +0.374 ns
+budgets, and ``top-signoff-6`` passes it with a worst setup slack of +0.370 ns
 at the slow corner over the whole top.
 
 Routing
@@ -1676,23 +1699,25 @@ up to 12 points above the starting target.
    * - Share of the fixed core
      - 1.00% of 460,821 um\ :sup:`2`
      - 0.27% of 7,174,606 um\ :sup:`2`
-   * - Placed utilization, 1.0 and with spares
-     - 60.9% (``tile-finish-9``), 61.9% (``tile-spares-2``)
-     - 49.3% (``top-finish-5``), 49.5% (``top-place-spares-1``)
+   * - Placed utilization, 1.0 and 1.1 with spares
+     - 60.9% (``tile-finish-9``), 61.9% (``tile-finish-11``)
+     - 49.3% (``top-finish-5``), 49.5% (``top-finish-6``)
    * - Placed utilization allowed
      - 70%
      - 60%
-   * - Final utilization, 1.0 and with spares
-     - 64.4% (``tile-finish-9``), 65.5% (``tile-spares-2``)
-     - 51.4% (``top-finish-5``), not built with spares
+   * - Final utilization, 1.0 and 1.1 with spares
+     - 64.4% (``tile-finish-9``), 65.4% (``tile-finish-11``)
+     - 51.4% (``top-finish-5``), 51.5% (``top-finish-6``)
 
-The utilizations are computed as in Area and outline, with ``make
-utilization`` on each trial's placed and final database. Both trials ran in
-a build folder of their own, on four threads, so their layouts differ from
-those of the project's runs by more than the spare cells.
-``tile-spares-2`` passes every sign-off check, equivalence, LVS, gate
-simulation and structure included, but the comparison of the hand-off
-views, which that build folder lacks.
+The utilizations are computed as in Area and outline, by ``make
+utilization-stages``, for version 1.1 in ``release-run-3``. The trials
+``tile-spares-2`` and ``top-place-spares-1``, which first placed the spare
+cells, gave the same placed utilizations. ``tile-signoff-8`` and
+``top-signoff-6`` pass every sign-off check with the spare cells in,
+equivalence, LVS, gate simulation and structure included, but two that
+could not pass at the time: the comparison of the hand-off views, which
+were still those of version 1.0, and the top's check of the levels, which
+reads the tile's verdict.
 
 The placement stage inserts the clusters just before global placement
 (``flow/scripts/spares.tcl``). Each spare cell is placed ``LOCKED`` and
@@ -1720,9 +1745,9 @@ four pairs form one row, each high cell abutting its low cell, bit 0 first,
 pins, beside the register block. They are ``LOCKED`` and dont_touch like
 the spare cells, and the floorplan stage's tie cell sharing leaves them
 alone. The placement stage stops when the RTL holds the revision wrapper
-and the top does not have exactly eight such cells. In
-``top-place-spares-2`` the row runs from (2,945.28, 1,141.56) um to
-(2,960.64, 1,145.34) um.
+and the top does not have exactly eight such cells. In ``top-finish-6``
+the row runs from (2,945.28, 1,141.56) um to (2,960.64, 1,145.34) um, as in
+the trial ``top-place-spares-2``.
 
 
 Clocks and scan
@@ -1797,7 +1822,7 @@ In the tile, the root gate and the two template-bank gates are placed about
 them is built by the tree builder, with clusters of at most eight sinks
 because the kit's fanout limit of eight binds the clock too, and with
 buffers at most 100 um apart. The flow offers the builder buffers of four
-and eight drives and a root buffer of sixteen. The tree of
+and eight drives and a root buffer of sixteen. The tree of version 1.0's
 ``tile-finish-9`` has 361 cells (see Cell counts).
 
 At the top, the flow builds the ``core_clk`` distribution from the
@@ -1845,7 +1870,7 @@ port skew is the largest distance of a port register's clock from that
 mean, in ``func`` mode. The spread is the latest register arrival less the
 earliest. The tile's insertion delay includes its root gate.
 
-.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-9``
+.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-11``
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -1855,28 +1880,29 @@ earliest. The tile's insertion delay includes its root gate.
      - Fast
      - Run
    * - Insertion delay
-     - 1.470 ns
+     - 1.471 ns
      - 0.926 ns
      - 0.620 ns
-     - ``tile-signoff-7``
-   * - Port skew (limit 0.3 ns)
-     - 0.129 ns
-     - 0.080 ns
-     - 0.054 ns
-     - ``tile-signoff-7``
-   * - Clock pin slew (limit 150 ps)
+     - ``tile-signoff-8``
+   * - Port skew, 861 port registers (limit 0.3 ns)
+     - 0.092 ns
+     - 0.061 ns
+     - 0.045 ns
+     - ``tile-signoff-8``
+   * - Clock pin slew, 1,518 pins (limit 150 ps)
      -
-     - 70.7 ps
+     - 76.2 ps
      -
-     - ``tile-signoff-7``
+     - ``tile-signoff-8``
 
 ``make clock-table`` measures the top's tree after the clock-tree stage, on
 placement's wire estimate, and on the final layout, on the flow's extracted
-parasitics. The figures below are from ``top-finish-5``. The table gives
-the median register arrival as the insertion delay, where sign-off gives
-the mean. A tile's registers are counted at the tile's clock pin plus the
-insertion delay of its view, and an SRAM's lead is the mean arrival of the
-registers at its pins less that of its clock pin.
+parasitics. The figures below are from ``top-finish-5`` of version 1.0, the
+last layout on which it ran. The table gives the median register arrival
+as the insertion delay, where sign-off gives the mean. A tile's registers
+are counted at the tile's clock pin plus the insertion delay of its view,
+and an SRAM's lead is the mean arrival of the registers at its pins less
+that of its clock pin.
 
 .. list-table:: Top, ``make clock-table`` on ``top-finish-5``
    :header-rows: 1
@@ -1923,10 +1949,10 @@ registers at its pins less that of its clock pin.
      - 110.5 ps
      - 41.6 ps
 
-Sign-off measures the same layout on its own extraction, at all three
-corners:
+Sign-off measures the top of version 1.1 on its own extraction, at all
+three corners:
 
-.. list-table:: Top, sign-off of ``top-finish-5`` (``top-signoff-5``)
+.. list-table:: Top, sign-off of ``top-finish-6`` (``top-signoff-6``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1936,39 +1962,41 @@ corners:
      - Fast
      - Limit
    * - ``core_clk`` insertion delay
-     - 3.342 ns
-     - 2.143 ns
-     - 1.475 ns
+     - 3.268 ns
+     - 2.098 ns
+     - 1.444 ns
      -
    * - ``core_clk`` port skew, 552 port registers
-     - 0.158 ns
-     - 0.094 ns
-     - 0.055 ns
+     - 0.149 ns
+     - 0.109 ns
+     - 0.077 ns
      - 0.5 ns
    * - ``reg_clk`` insertion delay
-     - 0.750 ns
-     - 0.474 ns
-     - 0.314 ns
+     - 0.662 ns
+     - 0.424 ns
+     - 0.286 ns
      -
-   * - ``reg_clk`` port skew, 86 port registers
-     - 0.083 ns
-     - 0.051 ns
-     - 0.034 ns
+   * - ``reg_clk`` port skew, 85 port registers
+     - 0.039 ns
+     - 0.024 ns
+     - 0.015 ns
      - 0.6 ns
    * - Clock pin slew, 7,465 pins
      -
-     - 54.8 ps
+     - 40.9 ps
      -
      - 150 ps
 
-Sign-off's mean arrivals at the top lie 0.17 ns below the clock table's at
-the slow corner and 0.07 ns below at the fast one. The two use different
-extractions, and the difference was not examined further. The routed SRAMs
-lead their registers by 0.93 to 1.08 ns at the slow corner, close to the
-1.0 ns that the tree is built for. Sign-off checks the clock pin slew only at
-the typical corner, and the clock table gives the slow and fast corners, so
-every corner of the top's final layout is measured against the 150 ps limit.
-The tile's clock pin slew is measured at the typical corner only.
+In version 1.0, sign-off's mean arrivals at the top (``top-signoff-5``,
+3.342 ns at the slow corner and 1.475 ns at the fast one) lay 0.17 ns below
+the clock table's at the slow corner and 0.07 ns below at the fast one. The
+two use different extractions, and the difference was not examined further.
+The routed SRAMs of ``top-finish-5`` lead their registers by 0.93 to 1.08 ns
+at the slow corner, close to the 1.0 ns that the tree is built for.
+Sign-off checks the clock pin slew only at the typical corner. The clock
+table gives the slow and fast corners of ``top-finish-5``, so every corner
+of that layout was measured against the 150 ps limit. Of ``top-finish-6``
+and of the tile, only the typical corner is measured.
 
 Scan
 ----
@@ -1994,13 +2022,14 @@ A tile chain holds 379 or 380 flops. The top shares its own ``core_clk``
 flops among the 23 ``core_clk`` chains so that every whole chain, tile part
 included, holds about 585 flops. That is 13,450 ``core_clk`` flops in all,
 6,072 in the four tiles and 7,378 in the top (its 7,465 flops in
-``top-finish-5`` less the 87 of the ``reg_clk`` chain). ``make
-scan-shift-top`` shifts through every chain of ``top-finish-5`` and passes,
-with the 23 ``core_clk`` chains 584 to 586 flops long, 16 of them through a
-tile chain. ``make check-floorplan-all`` gives 585 to 586, since it counts
-every tile chain as 380 flops. The
-scan outputs are tied to 0 in the RTL, and the flow stitches the chains
-after global placement.
+``top-finish-6`` less the 87 of the ``reg_clk`` chain). The spare flops are
+in no chain (see Spare cells). ``make scan-shift-top`` shifts through every
+chain of ``top-finish-6`` and passes (``release-run-3``), with the 23
+``core_clk`` chains 584 to 586 flops long, 16 of them through a tile chain,
+and ``make scan-shift`` passes on the tile's chains of 379 and 380 flops. On
+``top-finish-5``, ``make check-floorplan-all`` gave 585 to 586, since it
+counts every tile chain as 380 flops. The scan outputs are tied to 0 in the
+RTL, and the flow stitches the chains after global placement.
 
 
 Power
@@ -2096,27 +2125,29 @@ and adds the worst drops of the two levels on each rail. You run it with
      - Limit
      - Run
    * - Tile
-     - 0.067%
-     - 0.074%
+     - 0.060%
+     - 0.054%
      - 1.5%
-     - ``tile-signoff-7``
+     - ``tile-signoff-8``
    * - Top
-     - 0.090%
-     - 0.090%
+     - 0.079%
+     - 0.081%
      - 1.5%
-     - ``top-signoff-5``
+     - ``top-signoff-6``
    * - Tile and top, summed
-     - 0.850%
-     - 0.590%
+     - 0.733%
+     - 0.689%
      - 3%
-     - ``make ir-sum`` on ``top-finish-5`` with ``tile-finish-9``
+     - ``make ir-sum`` on ``top-finish-6`` with ``tile-finish-11``
+       (``release-run-3``)
 
 The sum is larger than the two sign-off figures because the script takes
 the slow corner's Liberty and 0.2 transitions a cycle on every data net. A
-tile then draws 18.50 mW, against sign-off's 10.35 mW, and the top's own
-cells 129.0 mW. The script finds 0.213% (VDD) and 0.309% (VSS) in the tile
-and 0.637% and 0.281% at the top. Sign-off's worst points at the top lie in
-the center column on the line of the tile channels (1.08 mV on each rail).
+tile then draws 18.60 mW, against sign-off's 10.25 mW, and the top's own
+cells 128.00 mW. The script finds 0.192% (VDD) and 0.357% (VSS) in the tile
+and 0.542% and 0.332% at the top. Sign-off's worst points at the top lie in
+the center column on the line of the tile channels (0.942 mV on VDD and
+0.971 mV on VSS).
 
 Idle power
 ----------
@@ -2138,22 +2169,23 @@ estimate from the kit's SRAM model). You run it with ``make idle-power``.
      - Power
      - Run
    * - Full load, 14,913.7 to 169,541.5 ns of the workload
-     - 69.16 mW
-     - ``make idle-power`` on ``top-finish-5`` with ``tile-finish-9``
+     - 68.339 mW
+     - ``make idle-power`` on ``top-finish-6`` with ``tile-finish-11``
+       (``release-run-3``)
    * - Idle, 387,013.7 to 407,012.0 ns of the workload
-     - 7.04 mW
+     - 7.515 mW
      - same
    * - Idle against full load (limit 15%)
-     - 10.18%
+     - 11.00%
      - same
    * - Full load, tile, at sign-off
-     - 10.35 mW
-     - ``tile-signoff-7``
+     - 10.25 mW
+     - ``tile-signoff-8``
    * - Full load, top with its four tiles and the SRAMs, at sign-off
-     - 68.12 mW
-     - ``top-signoff-5``
+     - 67.27 mW
+     - ``top-signoff-6``
 
-Sign-off's figure for the top counts each tile with the 10.35 mW of its own
+Sign-off's figure for the top counts each tile with the 10.25 mW of its own
 run and the SRAMs by the kit's model, so its SRAM part is an estimate. The
 idle figure rests on the clock gates (see Clock gates). While no window
 is in a tile, its root gate stops the pipeline clock, and the top's unit

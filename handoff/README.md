@@ -1,16 +1,19 @@
 # Hand-off views
 
 These are the abstract and timing views of the correlator tile `bce_tile` and
-of the top `bce_top`, as chip integration reads them. Each file begins with a
-comment line that names its generator: `make handoff`, which runs
-`flow/scripts/views.tcl` on the level's finished database and copies each
-Liberty view through `scripts/liberty_order.py`, which sorts every pin's
-timing groups by related pin and type. `write_timing_model` lists a pin's
-arcs to two clocks (the top's `scan_en`, to `core_clk` and `reg_clk`) in
-either order from run to run, and the sorted copies are equal between runs.
-The committed files, as commit 274b862 holds them, were written by
-`make handoff` from the finished databases of runs `tile-finish-9` and
-`top-finish-5`, with the Liberty views sorted by `scripts/liberty_order.py`.
+of the top `bce_top` of version 1.1, as chip integration reads them. Each
+file begins with a comment that names its generator: `make handoff`, which
+runs `flow/scripts/views.tcl` on the level's finished database, times each
+Liberty view's clock-to-output tables again with
+`flow/scripts/view_outputs.tcl`, and copies each Liberty view through
+`scripts/liberty_order.py`, which sorts every pin's timing groups by related
+pin and type. `write_timing_model` lists a pin's arcs to two clocks (the
+top's `scan_en`, to `core_clk` and `reg_clk`) in either order from run to
+run, and the sorted copies are equal between runs. The committed files were
+written by `make handoff` from the finished databases of `tile-finish-11`
+and `top-finish-6`, the layouts of version 1.1 that `release-run-3` built,
+and committed at 05de65c. The release run `release-run-4` built them again,
+and its `rebuilt` check found them equal to the committed files.
 
 | File | Contents |
 |---|---|
@@ -36,6 +39,16 @@ reads the functional constraints with scan enable and test mode left free,
 so the arcs cover the scan paths as well, and without the drivers at the
 ports, which `write_timing_model` would otherwise count into every arc.
 
+`write_timing_model` gives each output the driving cell's own delay table,
+as if your load sat on that cell's pin, and so leaves out the wire from the
+port buffer to the pin. `flow/scripts/view_outputs.tcl` then times every
+clock-to-output arc again at every load of its table, with the level's own
+timer, the port's extracted net of the same corner and the load on the pin,
+and writes those delays and the slews at the pin into the view. On
+`tile-finish-11` and `top-finish-6` this moved the tables by up to 20.3 ps
+in the tile and 31.4 ps in the top, both at 0.6 pF (`release-run-3`). The
+Obelisk-BCE integration notes, section Timing views, describe the method.
+
 The views leave out derates and clock uncertainty, which you apply at the
 chip. A setup or hold arc is a single value taken at an ideal input edge. A
 clock-to-output arc is a table over the capacitance of the net that the pin
@@ -44,6 +57,20 @@ late arrival only, so a hold check at the chip on a path out of a level reads
 the level's late clock-to-output. The `min_clock_tree_path` and
 `max_clock_tree_path` arcs give the insertion delay from the clock pin to the
 level's registers.
+
+## Outputs and their load
+
+Every signal input and output of both levels, except a clock and an unread
+input, has a port buffer of its own, `sg13g2_buf_2`, fixed at its pin before
+global placement. In version 1.0 the buffers stayed where global placement put
+them, and the top's outputs had `sg13g2_buf_8`. In the tile each buffer lies
+at most 16.7 um from its pin, through at most 85.5 ohm in the slow SPEF, and
+in the top at most 42.9 um, through at most 129.9 ohm (`make port-wires` on
+the layouts of `release-run-3`).
+
+Every output's clock-to-output table runs from 0.001 pF to 0.6 pF at both
+levels. Each output can drive up to 0.6 pF, the limit of `sg13g2_buf_2`. A
+larger load needs a buffer on the chip.
 
 ## Regenerating and checking
 
@@ -55,31 +82,43 @@ while a committed view differs from the one just built.
 final database and the parasitics of the same corner. It takes six inputs
 for setup, six for hold and six outputs, in each case the three with the
 largest values and three spread over the rest, and compares both edges, the
-outputs at two loads of each table, with the input edge and the output load
-that the table entry stands for. It fails beyond 5 ps, or 25 ps at a table's
-largest load (0.6 pF for the tile's outputs, which `sg13g2_buf_2` drives,
-and 2.4 pF for the top's, which `sg13g2_buf_8` drives), where the view
-leaves out the resistance of the port's own net into the external load. On
-the committed views it gave these worst differences (`make check-liberty`
-on `tile-finish-9` and `top-finish-5`), the clock-to-output at each table's
-second load (0.047 pF for the tile, 0.187 pF for the top):
+outputs at the first load of each table above the pin's own capacitance
+(0.047 pF) and at the largest (0.6 pF), with the input edge and the output
+load that the table entry stands for. It fails beyond 5 ps, or 25 ps at the
+largest load. The clock-to-output tables are timed by the same timer in the
+same setting, so for those arcs the check shows that the re-timing worked
+and is not an independent model of the wire. On the committed views it gave
+these worst differences (`make check-liberty` on `tile-finish-11` and
+`top-finish-6` in `release-run-3`):
 
-| Level, corner | Setup | Hold | Clock to output | At the largest load |
+| Level, corner | Setup | Hold | Clock to output, 0.047 pF | Clock to output, 0.6 pF |
 |---|---|---|---|---|
-| bce_tile, slow | 0.00 ps | 0.00 ps | 1.23 ps | 30.33 ps (fails) |
-| bce_tile, typical | 0.00 ps | 0.00 ps | 1.39 ps | 27.14 ps (fails) |
-| bce_tile, fast | 0.00 ps | 0.00 ps | 1.16 ps | 25.84 ps (fails) |
-| bce_top, slow | 0.00 ps | 0.00 ps | 4.19 ps | 207.99 ps (fails) |
-| bce_top, typical | 0.00 ps | 0.00 ps | 3.30 ps | 205.05 ps (fails) |
-| bce_top, fast | 0.00 ps | 0.00 ps | 3.58 ps | 198.49 ps (fails) |
+| bce_tile, slow | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_tile, typical | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_tile, fast | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_top, slow | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_top, typical | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_top, fast | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
 
-Every miss is at the largest load, with the view faster than the level's
-own timing, and they stand in the pending list. The worst are `scan_out[2]`
-(tile, slow and typical), `met_value[18]` (tile, fast) and `hit_data[0]`
-(top, every corner). On three of the top's outputs the difference is about
-0.7 x R x C, with R the resistance from the output buffer to the pin in the
-slow SPEF and C the load. Treat the views as accurate at loads near the
-budgeted 30 fF, and at a large load add that term or budget for it.
+The check passes at every corner of both levels. Neither level has a path
+from an input to an output, and neither view has a combinational arc.
 
-Neither level has a path from an input to an output, and neither view has a
-combinational arc.
+## Spare cells and metal revision
+
+Both levels hold spare cells, so that a fix after tape-out can change the
+metal and via layers alone. The tile holds 16 clusters, 272 cells, and the top
+68 clusters, 1,156 cells, each with its inputs on tie cells and its outputs
+open. They are named `spare_` followed by the region, the cluster and the
+cell, and are in the GDS and the netlists but in no scan chain.
+`make spares LEVEL=bce_tile` (or `bce_top`) lists the spare cells of a routed
+level by region, with the lower left corner of each in microns, its type and
+its orientation. The specification, section Spare cells, gives the plan.
+
+Bits 3:0 of the top's `ID` register hold the metal revision, 1 in version
+1.1. Each bit comes from a pair of tie cells side by side,
+`u_regs.u_revision.g_bit[N].u_high` (`sg13g2_tiehi`) and `u_low`
+(`sg13g2_tielo`). The four pairs form one row beside the register port,
+from (2,945.28, 1,141.56) um to (2,960.64, 1,145.34) um in `top-finish-6`.
+To mark a metal revision, move the connection of each bit that changes to
+the other cell of its pair on the metal and via layers. The Obelisk-BCE
+interface, section Registers, gives the field.
