@@ -37,12 +37,43 @@ fails if any step fails. The release run of version 1.1, ``release-run-4``,
 was that target on a clean clone of commit 05de65c with an empty build
 folder. Before its sign-off step the clone was brought to commit 49be12a,
 which adds only the sign-off record (``runs/signoff.csv``) of the same
-layouts and empties the pending list. @@RELEASE_VERDICT@@ The layouts were
+layouts and empties the pending list. Both levels give SIGNOFF PASS, in ``make signoff`` and again under ``--release``, every project check passes, the Liberty check included, and the target ended with ``release: SIGNOFF PASS at both levels, in make signoff and under --release, and every project check passed``. Both layouts are byte for byte those of ``tile-finish-11`` and ``top-finish-6``, and the rebuilt views equal the committed ones. The layouts were
 built first by ``release-run-3``, whose record, ``runs/release_run_3.rst``,
 compares them with those of version 1.0, and the record of the release run
 is ``runs/release_run_4.rst``.
 
-@@RELEASE_TABLE@@
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Step of ``release-run-4``
+     - Verdict or result
+     - Time
+   * - Tile, synthesis to views
+     - routed to GDS, no router violation
+     - 22 minutes
+   * - Top, synthesis to views, and both hand-offs
+     - routed to GDS, no router violation; views equal to the committed ones
+     - 61 minutes
+   * - ``signoff run``, ``bce_tile``
+     - SIGNOFF PASS, 30 checks passed
+     - 8 minutes
+   * - ``signoff run``, ``bce_top``
+     - SIGNOFF PASS, 32 checks passed
+     - 43 minutes
+   * - Project checks, beside the two sign-off runs
+     - every check passes
+     - 56 minutes
+   * - ``make handoff``
+     - exit 0
+     - under a minute
+   * - ``signoff run --release``, ``bce_tile`` and ``bce_top``, side by side
+     - SIGNOFF PASS, 30 and 32 checks passed (the kit's extra DRC rules
+       not run, as for every release of over 10,000 cells)
+     - 16 minutes
+
+The whole run took 2 hours 37 minutes on a machine that it shared with
+other work.
 
 Since each level's stages run at a fixed thread count (6 for the tile, 8
 for the top), you can repeat the release run on any machine with the tools

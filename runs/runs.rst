@@ -1001,7 +1001,7 @@ clock-tree or earlier views and are not kept.
    * - release-run-4
      - 05de65c, then 49be12a
      - both
-     - @@RUN4@@
+     - release of version 1.1: make release on a clean clone with an empty build folder, pulled to 49be12a (sign-off record, empty pending list) before its sign-off step; layouts byte for byte those of release-run-3; SIGNOFF PASS at both levels (30 and 32 checks) in make signoff and under --release; every project check passes
      - +0.327 / +0.370
      - 0
      - +0.048 / +0.047

@@ -36,8 +36,8 @@ stays buildable from its own commit, 274b862. Every run is listed in
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, bce_tile | SIGNOFF PASS | @@TILE_VERDICT@@ | release-run-4 |
-| Sign-off, bce_top | SIGNOFF PASS | @@TOP_VERDICT@@ | release-run-4 |
+| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `rebuilt` and `record` included; SIGNOFF PASS under `--release` | release-run-4 |
+| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed, `rebuilt`, `levels` and `record` included; SIGNOFF PASS under `--release` | release-run-4 |
 | Setup, bce_tile, func, slow / typical / fast | 0 | +0.327 / +1.500 / +2.150 ns | release-run-4 |
 | Hold, bce_tile, slow / typical / fast | 0 | +0.201 / +0.105 / +0.048 ns | release-run-4 |
 | Setup, bce_top, func, slow / typical / fast | 0 | +0.370 / +1.797 / +2.441 ns; shift met by over 25 ns | release-run-4 |
