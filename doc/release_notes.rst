@@ -36,8 +36,9 @@ then ``signoff run --release`` on each level with its own ``--out``, and it
 fails if any step fails. The release run of version 1.1, ``release-run-4``,
 was that target on a clean clone of commit 05de65c with an empty build
 folder. Before its sign-off step the clone was brought to commit 49be12a,
-which adds only the sign-off record (``runs/signoff.csv``) of the same
-layouts and empties the pending list. Both levels give SIGNOFF PASS, in ``make signoff`` and again under ``--release``, every project check passes, the Liberty check included, and the target ended with ``release: SIGNOFF PASS at both levels, in make signoff and under --release, and every project check passed``. Both layouts are byte for byte those of ``tile-finish-11`` and ``top-finish-6``, and the rebuilt views equal the committed ones. The layouts were
+which adds the sign-off record (``runs/signoff.csv``) of the same
+layouts, empties the pending list and mends ``scripts/port_wires.tcl``, a
+report script that ``make release`` does not run. Both levels give SIGNOFF PASS, in ``make signoff`` and again under ``--release``, every project check passes, the Liberty check included, and the target ended with ``release: SIGNOFF PASS at both levels, in make signoff and under --release, and every project check passed``. Both layouts are byte for byte those of ``tile-finish-11`` and ``top-finish-6``, and the rebuilt views equal the committed ones. The layouts were
 built first by ``release-run-3``, whose record, ``runs/release_run_3.rst``,
 compares them with those of version 1.0, and the record of the release run
 is ``runs/release_run_4.rst``.

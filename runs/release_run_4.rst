@@ -13,9 +13,12 @@ any step fails. Each level's stages ran at the thread count that the
 Makefile fixes for it (6 for the tile, 8 for the top); ``THREADS`` set only
 the checks and views. While the top's stages ran, the clone was brought by
 ``git pull`` to commit 37fb35c, which adds the sign-off record of
-``release-run-3`` (``runs/signoff.csv``), and then to 49be12a, which empties
-the pending list. Neither commit changes an input of a flow stage, so no
-stage was redone, and both were in place before the sign-off step began.
+``release-run-3`` (``runs/signoff.csv``) and mends ``scripts/port_wires.tcl``
+(a report script that ``make release`` does not run), and then to 49be12a,
+which empties the pending list. No commit between 05de65c and 49be12a
+changes an input of a flow stage or of a check that ``make release`` runs,
+so no stage was redone, and both pulls were in place before the sign-off
+step began.
 The run shared the machine with the end of ``release-run-3``'s project
 checks and with ``.ci/run``, so its times are longer than the machine needs.
 

@@ -24,8 +24,9 @@ Version 1.1 is released at commit 49be12a. Its release run, `release-run-4`
 (`runs/release_run_4.rst`), was `make release` on a clean clone of 05de65c
 with an empty build folder: `make signoff`, `make handoff`, then `signoff
 run --release` on each level. Before its sign-off step the clone was
-brought to 49be12a, which adds only the sign-off record of the same layouts
-and empties the pending list. Both levels give SIGNOFF PASS in `make signoff`
+brought to 49be12a, which adds the sign-off record of the same layouts,
+empties the pending list and mends `scripts/port_wires.tcl`, a report
+script that `make release` does not run. Both levels give SIGNOFF PASS in `make signoff`
 and again under `--release`, and every project check passes, the Liberty
 check included. The layouts are byte for byte those of `tile-finish-11` and
 `top-finish-6`, built first by `release-run-3` (`runs/release_run_3.rst`),
