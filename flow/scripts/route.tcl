@@ -33,7 +33,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 # Stop before the router's stubborn-tile passes: on the tile they began at iteration 27,
 # took up to 16 minutes each from iteration 43 on, and did not clear the last short. The
-# finishing stage routes the nets of any violation left again.
+# ECO stage routes the nets of any violation left again.
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 26 -verbose 1
 
 # Repair the antennas that the detailed routes still break, which the global routes hid,
