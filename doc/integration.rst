@@ -134,7 +134,11 @@ Clocks
 The two clocks are asynchronous. Every path between them is bounded to one
 period of the faster clock, without the trees' latency, and the register
 port crosses through two-flop synchronizers, so the block needs no phase or
-frequency relation between them beyond the periods above. Neither clock is
+frequency relation between them. Either clock may run slower than its period
+here, in any ratio, if each reset stays low for at least three cycles of each
+clock. ``reg_clk`` may stop. The stream and the hit port need only
+``core_clk``, and a transfer in progress completes when ``reg_clk`` runs
+again. Neither clock is
 divided or generated inside the block. The block was timed with 0.26 ns of
 setup uncertainty and 50 ps of hold uncertainty on both clocks and with 5%
 derates on cells and wires.

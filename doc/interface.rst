@@ -231,7 +231,8 @@ sit at its pins. T, the number of templates per tile, is 3, so the tile has
    * - ``met_value``
      - out
      - 63 (21T)
-     - Metric of template j at [21j+20:21j], held while ``met_valid`` is 0
+     - Metric of template j at [21j+20:21j], valid while ``met_valid`` is 1.
+       It does not change while no window is at the pins or in the tile.
    * - ``met_hit``
      - out
      - 3 (T)
@@ -252,7 +253,10 @@ sit at its pins. T, the number of templates per tile, is 3, so the tile has
    * - ``tpl_commit``
      - in
      - 1
-     - One-cycle strobe, copies the whole shadow bank to the active bank
+     - One-cycle strobe, copies the whole shadow bank to the active bank at
+       the edge that samples it. The window at the pins in that cycle and
+       every later one use the new bank, and a ``tpl_we`` in that cycle is
+       not in the copy.
    * - ``scan_en``
      - in
      - 1
@@ -313,8 +317,8 @@ Hit stream
 Each hit update of a record sends the updated record, with its key, on the
 hit stream. A record is taken at a rising edge of ``core_clk`` at which
 ``hit_valid`` and ``hit_ready`` are both 1. ``hit_data`` and ``hit_valid``
-come from the head registers of the output FIFO (four records), so
-``hit_data`` stays stable while ``hit_valid`` is 1 and ``hit_ready`` is 0.
+come from the head registers of the output FIFO (four records).
+``hit_valid`` and ``hit_data`` stay as they are until the record is taken.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +430,7 @@ register.
      - RO
      - [0] ``SWEEP_BUSY``, [1] ``COMMIT_PENDING``, [2] ``FLUSH_BUSY``,
        [3] ``ENGINE_BUSY``
-     - 0x1 (sweep running)
+     - 0x9 (sweep running)
    * - 0x000C
      - ``INFO``
      - RO
@@ -526,7 +530,7 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
    while a product, window, metric or hit is in flight, while a position is
    in the hold's entry or input register or a release in its release
    registers, and while the release queue or the statistics pipeline holds
-   an operation. It does not cover the output FIFO, and it can be 0 between
+   an operation, the sweep included. It does not cover the output FIFO, and it can be 0 between
    segments while beats arrive. Templates loaded, no samples and a quiet
    port give ``ENGINE_BUSY`` = 0, the idle state.
 
@@ -560,7 +564,8 @@ The five counters are 32 bits wide and wrap. Only a core reset clears them.
    Loaded into the slot counters of carrier c only at its first window
    position after a core reset (position 65, in the segment that its 65th
    beat makes ready). Write it, and ``SLOT_LEN[c]``, before that beat
-   arrives. A later write takes effect after the next core reset.
+   arrives. A later write has no effect on the counters, and a core reset
+   returns the register to 0, so write it again after each core reset.
 
 
 Resets at the ports
@@ -582,10 +587,12 @@ Resets at the ports
        Records in the FIFO and in flight are discarded.
      - Not affected
    * - ``reg_ack``
-     - No transfer is acknowledged while the core logic is in reset
+     - No transfer is acknowledged while the core logic is in reset,
+       except one whose acknowledge was already in the ``reg_clk``
+       synchronizer at assertion, within two ``reg_clk`` edges
      - 0 from assertion until the logic leaves reset
    * - ``reg_rdata``
-     - Not changed
+     - Changed only by that acknowledge
      - 0
 
 .. list-table::
@@ -694,7 +701,9 @@ order, and the result is always that of one order.
    * - Full ring
      - Head-of-line stall: the FIFO head and every beat behind it wait, and
        ``s_axis_tready`` falls when the FIFO is full. ``STALL_COUNT`` counts
-       the cycles in which the head waits. No beat is lost.
+       the cycles in which the head waits. No beat is lost. A cycle in
+       which the ring is full counts, whether or not the reader uses the
+       macro.
    * - Ring write and ring read on one feeder macro
      - The reader goes first and the write waits one cycle. Not counted in
        ``STALL_COUNT``, with no effect on results.

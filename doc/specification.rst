@@ -588,8 +588,8 @@ At the carrier's first window position after a core reset (p = 65) the
 counters hold phase = ``FRAME_OFFSET[c][15:0]``, slot =
 ``FRAME_OFFSET[c][21:16]`` and frame = 0. A hit at position p takes the slot
 and frame that the counters hold at p. After each position the phase
-advances by one. When the new phase is equal to or greater than
-``SLOT_LEN[c]``, the phase returns to 0 and the slot advances, modulo 64.
+advances by one. When phase + 1, taken without a 16-bit wrap, is equal to
+or greater than ``SLOT_LEN[c]``, the phase returns to 0 and the slot advances, modulo 64.
 When the slot wraps from 63 to 0, the frame advances, modulo 2\ :sup:`17`.
 ``SLOT_LEN[c]`` is read at each position, and 0 acts as 1. Because the
 offset is taken only once, you must write the carrier registers before the
