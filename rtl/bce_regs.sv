@@ -22,6 +22,7 @@ module bce_regs
   output logic         host_op_valid,
   output logic         host_op_clear,
   output logic [9:0]   host_op_key,
+  input  logic         host_op_taken,
   input  logic         host_op_done,
   input  logic [63:0]  host_op_record,
   input  logic         sweep_busy,
@@ -98,6 +99,7 @@ module bce_regs
   logic        command_write;
   logic        stats_start;
   logic        stats_abandoned;
+  logic        stats_drop;
   logic        access_done;
   logic        commit_pending;
   logic        commit_fire;
@@ -141,6 +143,9 @@ module bce_regs
   assign command_wait = select_command && core_wdata[1] && flush_busy;
   assign stats_start = write_access && select_stats_cmd;
 
+  // Drop a statistics command whose request falls before the pipeline takes it
+  assign stats_drop = port_state == PORT_STATS && !core_req && !host_op_taken;
+
   // Make waiting writes when their condition clears, and drop them when the request falls
   assign template_write = (write_access && select_template && !commit_pending) || (port_state == PORT_TEMPLATE && core_req && !commit_pending);
   assign command_write = (write_access && select_command && !command_wait) || (port_state == PORT_COMMAND && core_req && !flush_busy);
@@ -182,7 +187,7 @@ module bce_regs
           end
         end
         default: begin
-          if (host_op_done) begin
+          if (host_op_done || stats_drop) begin
             port_state <= PORT_IDLE;
           end
         end
@@ -421,7 +426,7 @@ module bce_regs
       host_op_valid <= 1'b0;
     end else if (stats_start) begin
       host_op_valid <= 1'b1;
-    end else if (host_op_done) begin
+    end else if (host_op_done || stats_drop) begin
       host_op_valid <= 1'b0;
     end
   end

@@ -16,6 +16,7 @@ module bce_stats
   input  logic                   host_op_valid,
   input  logic                   host_op_clear,
   input  logic [9:0]             host_op_key,
+  output logic                   host_op_taken,
   output logic                   host_op_done,
   output logic [63:0]            host_op_record,
 
@@ -74,6 +75,7 @@ module bce_stats
   assign take_queue = issue_slot & ~sweep_busy & rel_valid & ~take_host;
   assign issue = take_host | take_queue;
   assign rel_ready = take_queue;
+  assign host_op_taken = take_host | host_in_flight;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -89,6 +91,8 @@ module bce_stats
         host_waited <= 1'b0;
       end else if (take_queue && host_pending) begin
         host_waited <= 1'b1;
+      end else if (!host_op_valid) begin
+        host_waited <= 1'b0;
       end
     end
   end

@@ -92,6 +92,7 @@ module bce_top
   logic         host_op_valid;
   logic         host_op_clear;
   logic [9:0]   host_op_key;
+  logic         host_op_taken;
   logic         host_op_done;
   logic [63:0]  host_op_record;
 
@@ -341,6 +342,7 @@ module bce_top
     .host_op_valid  (host_op_valid),
     .host_op_clear  (host_op_clear),
     .host_op_key    (host_op_key),
+    .host_op_taken  (host_op_taken),
     .host_op_done   (host_op_done),
     .host_op_record (host_op_record),
     .hit_data       (hit_data),
@@ -374,6 +376,7 @@ module bce_top
     .host_op_valid    (host_op_valid),
     .host_op_clear    (host_op_clear),
     .host_op_key      (host_op_key),
+    .host_op_taken    (host_op_taken),
     .host_op_done     (host_op_done),
     .host_op_record   (host_op_record),
     .sweep_busy       (sweep_busy),
