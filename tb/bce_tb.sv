@@ -58,6 +58,12 @@ module bce_tb;
   localparam int CONFIG_COUNT = 36;
   localparam int RANDOM_SEED = 20250917;
 
+  // A read that meets no wait, from reg_req to reg_ack, in its first cycle after a register reset:
+  // two edges to leave reset, one to raise the request level, five core_clk edges for the
+  // synchronizer, copy, access and acknowledge level (under three reg_clk cycles), and three edges
+  // for the acknowledge synchronizer and reg_ack, with one cycle to spare
+  localparam real FIRST_ACK_BOUND_NS = 200.0;
+
   // Record checking modes
   localparam int MODE_EXACT = 0;
   localparam int MODE_LOOSE = 1;
@@ -1492,11 +1498,201 @@ module bce_tb;
       $display("bench: resets: %s in each of %0d reg_clk cycles of a transfer at 4 core_clk phases passed",
                reset_kind_name(kind), transfer_length + 2);
     end
+
+    // Statistics commands cut by a register reset
+    for (int trial = 0; trial < 4; trial++) begin
+      stats_cut_sweep(trial);
+    end
+    stats_cut_queue();
+
     check_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT");
     if (expected_total() != 0) begin
       fail("expected records left at the end of the run");
     end
     pass();
+  endtask
+
+  // Read ID from the first reg_clk edge after a register reset, within the bound
+  task automatic first_read_after_reg_reset(input string label, output real latency_ns);
+    logic [31:0] value;
+    bit aborted;
+    realtime request_time;
+    realtime ack_time;
+    fork
+      reg_transfer(1'b0, ADDR_ID, 32'h0, value, aborted);
+      begin
+        wait (transfer_active);
+        request_time = $realtime;
+        wait (reg_ack);
+        ack_time = $realtime;
+      end
+    join
+    if (aborted) begin
+      fail($sformatf("%s: the ID read after the register reset was abandoned", label));
+    end
+    if (ack_time - request_time > FIRST_ACK_BOUND_NS * 1ns) begin
+      fail($sformatf("%s: the ID read after the register reset was acknowledged %0.1f ns after reg_req rose, over the bound of %0.0f ns",
+                     label, (ack_time - request_time) / 1ns, FIRST_ACK_BOUND_NS));
+    end
+    if (value != ID_VALUE) begin
+      fail($sformatf("%s: the ID read after the register reset returned 0x%08h", label, value));
+    end
+    latency_ns = (ack_time - request_time) / 1ns;
+  endtask
+
+  // A read of a key that is acknowledged once and latches that key
+  task automatic stats_read_once(input logic [9:0] key, input bit clear, input string label);
+    logic [31:0] value;
+    int acks;
+    acks = 0;
+    fork
+      reg_write(ADDR_STATS_CMD, {15'h0, clear, 6'h0, key});
+      begin
+        wait (transfer_active);
+        while (transfer_active) begin
+          @(posedge reg_ack or negedge transfer_active);
+          if (reg_ack) begin
+            acks++;
+            wait (!reg_ack || !transfer_active);
+          end
+        end
+      end
+    join
+    if (acks != 1) begin
+      fail($sformatf("%s: STATS_CMD for key 0x%03h acknowledged %0d times", label, key, acks));
+    end
+    reg_read(ADDR_STATS_HI, value);
+    if (value[31:22] != key) begin
+      fail($sformatf("%s: STATS_HI 0x%08h after STATS_CMD for key 0x%03h", label, value, key));
+    end
+  endtask
+
+  // A command waiting for the sweep is dropped when the core side sees its request fall
+  task automatic stats_cut_sweep(input int trial);
+    logic [9:0] key;
+    logic [9:0] next_key;
+    real core_length;
+    real reg_length;
+    int delay_cycles;
+    logic [31:0] unused;
+    bit aborted;
+    real latency_ns;
+    string label;
+
+    key = 10'($urandom_range(1, 1023));
+    next_key = key ^ 10'($urandom_range(1, 1023));
+    core_length = $urandom_range(1702, 3700) / 100.0;
+    delay_cycles = $urandom_range(100, 300);
+    reg_length = $urandom_range(4000, 6000) / 100.0;
+    label = $sformatf("STATS_CMD cut in the sweep %0d", trial);
+    $display("bench: %s: key 0x%03h, core reset %0.2f ns, register reset %0.2f ns after %0d core cycles", label, key,
+             core_length, reg_length, delay_cycles);
+
+    // Start the command as the core leaves reset, and cut it while it waits
+    stream_withdraw();
+    pulse_core_reset(core_length);
+    fork
+      reg_transfer(1'b1, ADDR_STATS_CMD, {22'h0, key}, unused, aborted);
+      begin
+        wait (transfer_active);
+        while (core_cycle - transfer_request_cycle < longint'(delay_cycles)) begin
+          @(posedge core_clk);
+        end
+        #(1ns * $urandom_range(0, 80) / 10.0);
+        pulse_reg_reset(reg_length);
+      end
+    join
+    if (!aborted) begin
+      fail($sformatf("%s: STATS_CMD was acknowledged while the sweep ran", label));
+    end
+
+    // Check the port, then the latch once the sweep is over
+    first_read_after_reg_reset(label, latency_ns);
+    wait_status_clear(32'h1 << STATUS_SWEEP_BUSY, 2000);
+    check_register(ADDR_STATS_HI, 32'h0, "STATS_HI");
+    check_register(ADDR_STATS_LO, 32'h0, "STATS_LO");
+
+    // Check that a later command runs as usual
+    stats_read_once(next_key, 1'(trial), label);
+    check_register(ADDR_STATS_HI, {next_key, 22'h0}, "STATS_HI");
+    check_register(ADDR_STATS_LO, 32'h0, "STATS_LO");
+    write_read_back(label);
+    $display("bench: %s: ID read acknowledged %0.1f ns after reg_req rose, STATS_HI and STATS_LO 0 after the sweep, key 0x%03h read once after it",
+             label, latency_ns, next_key);
+  endtask
+
+  // Cut commands while hits flow through the release queue; which of them waited behind a
+  // queued hit is not seen at the ports, so either outcome is accepted
+  task automatic stats_cut_queue();
+    logic [9:0] key;
+    logic [9:0] earlier_key;
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit aborted;
+    real offset;
+    int dropped;
+    int completed;
+    real latency_ns;
+    string outcome;
+    string label;
+
+    label = "STATS_CMD cut among hits";
+    record_mode = MODE_EXACT;
+    reference_on = 1'b1;
+    ready_mode = 0;
+    configure_carriers(2);
+    config_set(ADDR_CTRL, 32'h1);
+    stream_start(STREAM_CONSTANT, 16'h000F, 0, -1);
+    wait_records(8, 40000);
+    $display("bench: %s: cuts from 20 to 100 ns after reg_req rose, %0d records so far", label, records_since_reset);
+
+    dropped = 0;
+    completed = 0;
+    earlier_key = 10'($urandom_range(1, 1023));
+    stats_read_once(earlier_key, 1'b0, label);
+    for (int step = 0; step < 25; step++) begin
+      offset = 20.0 + 3.3 * step;
+      key = 10'($urandom_range(1, 1023));
+      if (key == earlier_key) begin
+        key = ~key;
+      end
+
+      // Cut the command after the offset
+      fork
+        reg_transfer(1'b1, ADDR_STATS_CMD, {22'h0, key}, unused, aborted);
+        begin
+          wait (transfer_active);
+          #(1ns * offset);
+          pulse_reg_reset(40.0);
+        end
+      join
+
+      // Check the port, then which command the latch holds
+      first_read_after_reg_reset($sformatf("%s at %0.1f ns", label, offset), latency_ns);
+      reg_read(ADDR_STATS_HI, value);
+      if (value[31:22] == key) begin
+        completed++;
+        outcome = aborted ? "made" : "made and acknowledged";
+      end else if (value[31:22] == earlier_key && aborted) begin
+        dropped++;
+        outcome = "dropped";
+      end else begin
+        fail($sformatf("%s at %0.1f ns: STATS_HI 0x%08h, key field neither 0x%03h nor 0x%03h (acknowledged %0d)", label,
+                       offset, value, key, earlier_key, !aborted));
+      end
+      $display("bench: %s at %0.1f ns: command %s, ID read acknowledged %0.1f ns after reg_req rose", label, offset,
+               outcome, latency_ns);
+
+      // Check that the next command runs as usual
+      earlier_key = 10'($urandom_range(1, 1023));
+      stats_read_once(earlier_key, 1'b0, label);
+    end
+    $display("bench: %s: %0d commands made, %0d dropped, each next transfer acknowledged once", label, completed,
+             dropped);
+
+    stream_stop();
+    check_reference_idle(label);
+    flush_and_check(label);
   endtask
 
   // Run: service
