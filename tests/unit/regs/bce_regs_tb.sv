@@ -15,6 +15,10 @@ module bce_regs_tb
   localparam int TRANSFER_TIMEOUT = 2000;
   localparam int SWEEP_CYCLES = 512;
 
+  // Request to acknowledge of a read with no wait, started as reg_rst_n rises: leaving reset,
+  // the request level, five core_clk edges and the acknowledge synchronizer, with a cycle to spare
+  localparam realtime FIRST_ACK_BOUND = 200.0;
+
   // Register addresses
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0004;
@@ -96,6 +100,7 @@ module bce_regs_tb
 
   // Stubbed unit signals
   logic         flush_busy;
+  logic         host_op_taken;
   logic         host_op_done;
   logic [63:0]  host_op_record;
   logic         sweep_busy;
@@ -169,6 +174,7 @@ module bce_regs_tb
     .host_op_valid    (host_op_valid),
     .host_op_clear    (host_op_clear),
     .host_op_key      (host_op_key),
+    .host_op_taken    (host_op_taken),
     .host_op_done     (host_op_done),
     .host_op_record   (host_op_record),
     .sweep_busy       (sweep_busy),
@@ -229,19 +235,28 @@ module bce_regs_tb
     end
   end
 
-  // Statistics stand-in: sweep after reset, host op after a delay
+  // Statistics stand-in: sweep after reset, a wait behind queued hits, then the op from the
+  // cycle the pipeline takes it
   int sweep_count;
+  int stats_queue = 0;
   int stats_delay = 3;
+  int stats_queued;
   int stats_wait;
   int stats_ops = 0;
   realtime last_host_done = 0;
+  logic stats_in_flight;
+  logic stats_take;
 
   assign sweep_busy = sweep_count < SWEEP_CYCLES;
+  assign stats_take = host_op_valid && !host_op_done && !sweep_busy && !stats_in_flight && stats_queued >= stats_queue;
+  assign host_op_taken = stats_take || stats_in_flight;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sweep_count <= 0;
+      stats_queued <= 0;
       stats_wait <= 0;
+      stats_in_flight <= 1'b0;
       host_op_done <= 1'b0;
       host_op_record <= 64'd0;
     end else begin
@@ -249,16 +264,26 @@ module bce_regs_tb
       if (sweep_busy) begin
         sweep_count <= sweep_count + 1;
       end
-      if (host_op_valid && !host_op_done && !sweep_busy) begin
+      if (stats_in_flight && !host_op_valid) begin
+        fail("host_op_valid fell while the pipeline held the op");
+      end
+      if (host_op_taken) begin
         if (stats_wait >= stats_delay) begin
           host_op_done <= 1'b1;
           host_op_record <= {host_op_key, 21'(stats_ops), host_op_clear, $urandom};
           stats_ops <= stats_ops + 1;
+          stats_queued <= 0;
           stats_wait <= 0;
+          stats_in_flight <= 1'b0;
           last_host_done <= $realtime;
         end else begin
           stats_wait <= stats_wait + 1;
+          stats_in_flight <= 1'b1;
         end
+      end else if (host_op_valid && !host_op_done && !sweep_busy) begin
+        stats_queued <= stats_queued + 1;
+      end else begin
+        stats_queued <= 0;
       end
     end
   end
@@ -404,6 +429,25 @@ module bce_regs_tb
   always @(posedge core_clk) begin
     if (core_rst_n && core_done && core_req) begin
       done_rdata <= core_rdata;
+    end
+  end
+
+  // Check that every core_done answers an access made under the request still up, so that
+  // the late end of a command whose request fell cannot acknowledge the next transfer
+  logic access_open = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n || !core_reset_acted) begin
+      access_open <= 1'b0;
+    end else begin
+      if (core_done && !access_open) begin
+        fail($sformatf("core_done for %h with no access made under the current request", core_addr));
+      end
+      if (u_regs.accept) begin
+        access_open <= 1'b1;
+      end else if (core_done || !u_reg_cdc.request_sync) begin
+        access_open <= 1'b0;
+      end
     end
   end
 
@@ -1275,20 +1319,113 @@ module bce_regs_tb
     if (flush_starts != earlier) fail("abandoned flush was started");
     flush_cycles = 20;
 
-    // Statistics command waiting for the op
+    // Statistics command that the pipeline has taken
     stats_delay = 300;
+    earlier = stats_ops;
     reg_reset_delay = 200;
     -> reg_reset_go;
     access(1'b1, ADDR_STATS_CMD, 32'h0000_0155, data, completed);
     if (completed) fail("slow statistics command completed through a reg reset");
     @(posedge reg_rst_pin);
+    if (!host_op_valid || !host_op_taken) fail("statistics command taken by the pipeline was dropped");
 
     // The next command arrives while the abandoned one is still running
     write_register(ADDR_STATS_CMD, 32'h0001_02AA);
     stats_delay = 3;
+    if (stats_ops != earlier + 2) fail($sformatf("%0d statistics ops made for the taken command and the next", stats_ops - earlier));
     read_register(ADDR_STATS_HI, data);
     if (data[31:22] != 10'h2AA || data[0] != 1'b1) fail($sformatf("STATS_HI %h after an abandoned command", data));
     check_register(ADDR_ID, ID_VALUE, "ID after an abandoned statistics command");
+
+    // A taken command, then a read that must not take its late end as an acknowledge
+    stats_delay = 120;
+    earlier = stats_ops;
+    reg_reset_delay = 150;
+    -> reg_reset_go;
+    access(1'b1, ADDR_STATS_CMD, 32'h0000_0177, data, completed);
+    if (completed) fail("taken statistics command completed through a reg reset");
+    @(posedge reg_rst_pin);
+    check_register(ADDR_ID, ID_VALUE, "ID read behind a taken statistics command");
+    wait_core(150);
+    stats_delay = 3;
+    if (stats_ops != earlier + 1) fail("taken statistics command was not made");
+    check_register(ADDR_STATS_HI, host_op_record[63:32], "STATS_HI after a taken statistics command");
+    if (host_op_record[63:54] != 10'h177) fail($sformatf("record key %h after a taken statistics command", host_op_record[63:54]));
+
+    test_stats_dropped();
+  endtask
+
+  // Read ID as the register reset ends, within the bound
+  task automatic first_read_in_bound(input string name);
+    logic [31:0] data;
+    realtime start;
+    realtime latency;
+    start = $realtime;
+    fork
+      read_register(ADDR_ID, data);
+      begin
+        wait (reg_ack);
+        latency = $realtime - start;
+      end
+    join
+    if (data != ID_VALUE) fail($sformatf("%s: ID reads %h", name, data));
+    if (latency > FIRST_ACK_BOUND) fail($sformatf("%s: ID acknowledged %0.1f ns after the request", name, latency));
+    $display("  %s: ID read acknowledged %0.1f ns after the request", name, latency);
+  endtask
+
+  // Statistics commands not yet taken are dropped when their request falls
+  task automatic test_stats_dropped();
+    logic [31:0] data;
+    bit          completed;
+    int          earlier;
+    $display("waiting statistics commands under a reg reset");
+
+    // Waiting for the sweep after a core reset
+    wait_core(3);
+    core_rst_pin = 1'b0;
+    #(CORE_RESET_LENGTH);
+    core_rst_pin = 1'b1;
+    earlier = stats_ops;
+    reg_reset_delay = 600;
+    -> reg_reset_go;
+    access(1'b1, ADDR_STATS_CMD, 32'h0000_0123, data, completed);
+    if (completed) fail("statistics command completed in the sweep");
+    @(posedge reg_rst_pin);
+    if (host_op_valid) fail("host_op_valid still 1 after the request of a command waiting for the sweep fell");
+    first_read_in_bound("behind the sweep");
+    if (!sweep_busy) fail("the sweep ended before the ID read was acknowledged");
+    wait (!sweep_busy);
+    wait_core(20);
+    if (stats_ops != earlier) fail("statistics command dropped in the sweep was made after it");
+    check_register(ADDR_STATS_HI, 32'd0, "STATS_HI after a dropped command");
+    check_register(ADDR_STATS_LO, 32'd0, "STATS_LO after a dropped command");
+    write_register(ADDR_STATS_CMD, 32'h0000_00AB);
+    if (stats_ops != earlier + 1) fail("statistics command after the sweep not made once");
+    read_register(ADDR_STATS_HI, data);
+    if (data[31:22] != 10'h0AB) fail($sformatf("STATS_HI %h after the command that followed a dropped one", data));
+
+    // Waiting behind hits in the release queue
+    stats_queue = 400;
+    earlier = stats_ops;
+    reg_reset_delay = 300;
+    -> reg_reset_go;
+    access(1'b1, ADDR_STATS_CMD, 32'h0001_0321, data, completed);
+    if (completed) fail("statistics command completed behind the release queue");
+    @(posedge reg_rst_pin);
+    if (host_op_valid) fail("host_op_valid still 1 after the request of a command waiting behind the queue fell");
+    first_read_in_bound("behind the release queue");
+    wait_core(500);
+    if (stats_ops != earlier) fail("statistics command dropped behind the queue was made after it");
+    read_register(ADDR_STATS_HI, data);
+    if (data[31:22] != 10'h0AB) fail($sformatf("STATS_HI %h after a command dropped behind the queue", data));
+
+    // A short wait behind the queue completes as usual
+    stats_queue = 5;
+    write_register(ADDR_STATS_CMD, 32'h0000_01CD);
+    if (stats_ops != earlier + 1) fail("statistics command behind a short queue not made once");
+    read_register(ADDR_STATS_HI, data);
+    if (data[31:22] != 10'h1CD) fail($sformatf("STATS_HI %h after a command behind a short queue", data));
+    stats_queue = 0;
   endtask
 
   // Accesses in the first cycle after a reset that meets no transfer
