@@ -17,6 +17,7 @@ module tb_stats;
   logic                   host_op_valid = 1'b0;
   logic                   host_op_clear = 1'b0;
   logic [9:0]             host_op_key = '0;
+  logic                   host_op_taken;
   logic                   host_op_done;
   logic [63:0]            host_op_record;
   logic [63:0]            hit_data;
@@ -40,6 +41,7 @@ module tb_stats;
     .host_op_valid  (host_op_valid),
     .host_op_clear  (host_op_clear),
     .host_op_key    (host_op_key),
+    .host_op_taken  (host_op_taken),
     .host_op_done   (host_op_done),
     .host_op_record (host_op_record),
     .hit_data       (hit_data),
@@ -76,6 +78,7 @@ module tb_stats;
   int          cycle = 0;
   int          ready_mode = 0;
   logic        host_taken = 1'b0;
+  logic        host_held = 1'b0;
   int          hit_issue_cycle = 0;
   int          host_issue_cycle = 0;
   int          hit_latency = 0;
@@ -199,6 +202,16 @@ module tb_stats;
       model_host(host_op_clear, host_op_key);
     end
 
+    // Show the host op as taken from its issue to its end
+    if (host_op_taken !== (u_dut.take_host || host_held)) begin
+      $display("FAIL cycle %0d: host_op_taken %b, expected %b from the issue of the host op to its end", cycle,
+               host_op_taken, u_dut.take_host || host_held);
+      errors++;
+    end
+    if (u_dut.take_host) begin
+      host_held = 1'b1;
+    end
+
     // Read a macro only for an op on its own keys
     if (u_dut.g_macro[0].ram_read && !(u_dut.op_a_valid && u_dut.op_a_key[9] == 1'b0)) begin
       $display("FAIL cycle %0d: macro 0 read for an op on key %h", cycle, u_dut.op_a_key);
@@ -237,6 +250,7 @@ module tb_stats;
 
     // Check the host record
     if (host_op_done) begin
+      host_held = 1'b0;
       host_done_count++;
       if (host_op_record !== host_expected) begin
         $display("FAIL cycle %0d: host record %h, expected %h", cycle, host_op_record, host_expected);
@@ -633,6 +647,56 @@ module tb_stats;
     expect_count(10'h207, 65535);
   endtask
 
+  // A host op dropped after a hit went ahead of it leaves the next host op to wait its own turn
+  task automatic test_host_dropped(logic [9:0] key);
+    int start;
+    $display("stats: host op dropped behind a queued hit, key %h", key);
+    wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      queue.push_back(make_hit(key));
+    end
+    host_op_clear = 1'b0;
+    host_op_key = key;
+    host_op_valid = 1'b1;
+    host_taken = 1'b0;
+
+    // Drop the op as soon as a hit has gone ahead of it, before its own slot comes
+    start = cycle + 1;
+    while (hit_issue_cycle < start && !host_taken) begin
+      tick();
+    end
+    if (host_taken) begin
+      $display("FAIL: the host op went ahead of the queued hits");
+      errors++;
+    end
+    host_op_valid = 1'b0;
+    idle(5);
+    if (host_taken || host_op_taken) begin
+      $display("FAIL: the dropped host op was taken");
+      errors++;
+    end
+
+    // A new host op finds hits waiting, so one hit goes first
+    if (queue.size() < 2) begin
+      $display("FAIL: the queue emptied before the second host op");
+      errors++;
+    end
+    host_op_key = key ^ 10'h001;
+    host_op_valid = 1'b1;
+    start = cycle + 1;
+    while (hit_issue_cycle < start && !host_taken) begin
+      tick();
+    end
+    if (host_taken) begin
+      $display("FAIL: a host op went ahead of the queued hits after a dropped one");
+      errors++;
+    end
+    while (host_op_valid) begin
+      tick();
+    end
+    wait_idle();
+  endtask
+
   // Random hits, host ops and back pressure
   task automatic test_random(int steps);
     $display("stats: %0d random steps", steps);
@@ -667,6 +731,8 @@ module tb_stats;
     test_carries(10'h113);
     test_carries(10'h313);
     test_random(6000);
+    test_host_dropped(10'h0B6);
+    test_host_dropped(10'h2B6);
     test_reset_forwarding(10'h0D9);
     test_reset_forwarding(10'h2D9);
 
