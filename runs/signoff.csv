@@ -23,16 +23,16 @@ bce_top,bench_full_start_ns,14913.7
 bce_top,bench_idle_end_ns,407012
 bce_top,bench_idle_start_ns,387014
 bce_top,bench_segment_cycles,319
-bce_top,cell_area_um2,909987
+bce_top,cell_area_um2,922492
 bce_top,core_area_um2,7.17461e+06
 bce_top,die_area_um2,7.26617e+06
 bce_top,excepted_endpoints,338
 bce_top,exceptions,10
-bce_top,hold_slack_ns,0.046976
+bce_top,hold_slack_ns,0.051285
 bce_top,max_delays_ns,48.51
 bce_top,period_ns,8.51
-bce_top,power_mw,67.2722
-bce_top,setup_slack_ns,0.370133
-bce_top,synth_cells,36706
-bce_top,timed_endpoints,45785
-bce_top,wire_length_um,4.59394e+06
+bce_top,power_mw,67.3377
+bce_top,setup_slack_ns,0.456618
+bce_top,synth_cells,36889
+bce_top,timed_endpoints,45771
+bce_top,wire_length_um,4.62109e+06
