@@ -1010,3 +1010,51 @@ clock-tree or earlier views and are not kept.
      - 19,767 / 37,560
      - 301,706 / 909,987
      - release_run_4.rst
+   * - tile-finish-12
+     - 7eff5ac
+     - bce_tile
+     - finish and views, rebuilt from an empty build folder with the route script's corrected comment; final.def, LEF and the three Liberty views byte for byte those of tile-finish-11
+     - +0.327
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 19,767
+     - 301,706
+     - stats_cmd_drop_1.rst
+   * - top-finish-7
+     - 7c60b13
+     - bce_top
+     - finish, from synthesis, with the dropped-STATS_CMD mend; its sign-off run top-signoff-7 failed electrical on one pin (tpl_wdata[4] flop, 607.1 fF against 600) and was stopped
+     - +0.469 (flow)
+     - 0
+     - -
+     - 0
+     - -
+     - 37,919
+     - 922,236
+     - stats_cmd_drop_1.rst
+   * - top-finish-8
+     - 5fa3816
+     - bce_top
+     - ECO and finish again from top-finish-7's routed database, with the ECO's electrical round on re-extracted wires (1 miss, 13 buffers in 9 nets, 22 nets routed, 0 router violations)
+     - +0.457
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 37,936
+     - 922,492
+     - stats_cmd_drop_1.rst
+   * - tile-signoff-9, top-signoff-8
+     - 5fa3816
+     - both
+     - make signoff with --record on both levels: SIGNOFF PASS (29 and 31 checks; record not applicable in a recording run); every project check passes
+     - +0.327 / +0.457
+     - 0
+     - +0.048 / +0.052
+     - 0
+     - 0
+     - 19,767 / 37,936
+     - 301,706 / 922,492
+     - stats_cmd_drop_1.rst
