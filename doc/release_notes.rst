@@ -10,6 +10,36 @@ rest of the logic and six 512x64 SRAMs and is the block that you place on the
 chip.
 
 
+Changes after version 1.1
+=========================
+
+These changes are not released. No release run has been made of them.
+
+- A register reset now drops a ``STATS_CMD`` that the statistics pipeline
+  has not yet taken, whether it waits for the sweep or behind a hit in the
+  release queue, as the interface states. In version 1.1 such a command
+  kept the register port busy until the sweep ended and was then made, so
+  ``STATS_HI`` and ``STATS_LO`` changed after the transfer had been
+  abandoned. A command that the pipeline has already taken still completes,
+  and its completion does not acknowledge the next transfer.
+- The top was laid out again for this change (``top-finish-8``). Its ECO
+  stage now repairs any pin that the ECO's own routing takes over its
+  capacitance or slew limit. The tile is unchanged.
+- The interface, the specification and the integration notes state several
+  behaviours more exactly: ``met_value`` between windows, the reset value
+  0x9 of ``STATUS``, ``FRAME_OFFSET`` after a core reset, ``reg_ack`` in a
+  core reset, the slot phase at 65,535, the hit stream's hold of a record,
+  the stall count of a full ring, the cycle of ``tpl_commit``, and clocks
+  slower than their rated periods.
+
+``make signoff`` on ``tile-finish-12`` (equal to ``tile-finish-11``) and
+``top-finish-8`` gives SIGNOFF PASS at both levels, and every project check
+passes. Top setup is +0.457 ns and hold +0.051 ns at the worst corner
+(``top-signoff-8``). The top's Liberty views in ``handoff/`` are those of
+``top-finish-8``; the LEF views of both levels and the tile's Liberty views
+are unchanged.
+
+
 Version 1.1
 ===========
 
