@@ -286,8 +286,9 @@ faults that it showed are listed below.
        from the flop count.
      - Scan shift simulation ``scripts/scan_shift.sh`` through every chain
        of the routed top
-     - passed in ``release-run-3`` (``make scan-shift-top`` on
-       ``top-finish-6``): chains of 584 to 586 flops and one of 87
+     - passed in the project checks of ``make signoff`` on
+       ``top-finish-8`` (``make scan-shift-top``): chains of 584 to 586
+       flops and one of 87
    * - 18
      - Row r+2 of the update pipeline said that the result register takes
        the new record, which is 0 for a host clear, while the text below it
@@ -333,7 +334,7 @@ faults that it showed are listed below.
        statistics macros and gives both paths a full cycle, with 2.0 ns and
        1.5 ns of logic and 5.0 ns of wire.
      - Sign-off's setup check on the routed top
-     - passed in ``top-signoff-6``: +0.370 ns at the slow corner
+     - passed in ``top-signoff-8``: +0.457 ns at the slow corner
    * - 21
      - The extra cycle of a hit record and of a host operation was stated
        three times, in pipeline cycles only. Whether a record is dropped

@@ -12,11 +12,17 @@ SRAMs line the north and south edges. The block runs on ``core_clk``
 and draws nothing on TopMetal2, which is left to the chip. What the ports
 and registers do is specified in the Obelisk-BCE interface.
 
-Version 1.1 is the block of this note. Both levels pass sign-off on their
-layouts ``tile-finish-11`` and ``top-finish-6``, which ``release-run-3``
-built, with the verdict SIGNOFF PASS in the release run ``release-run-4``,
-in ``make signoff`` and again under ``signoff run --release``, and every
-project check passes. The Obelisk-BCE release notes give the run's steps.
+This note describes the block as built after version 1.1, from the layouts
+``tile-finish-12`` and ``top-finish-8``. The top's RTL now drops a
+``STATS_CMD`` that the statistics pipeline has not yet taken when a register
+reset cuts its transfer, and the top was laid out again for it. The tile is
+unchanged, and ``tile-finish-12`` is byte for byte ``tile-finish-11``. Both
+levels pass sign-off on these layouts with the verdict SIGNOFF PASS
+(``tile-signoff-9`` and ``top-signoff-8``), and every project check passes,
+in ``make signoff`` in a working build of commit 5fa3816. That was not a
+release run, and ``signoff run --release`` was not run on these layouts.
+Version 1.1 is released at commit 49be12a, and the Obelisk-BCE release notes
+give its release run and the changes since.
 Each section keeps the figures that a layout, sign-off or check run measures
 in one table, with the run that made each figure. Sizes, budgets and rules
 outside these tables are fixed by the specification and the constraints.
@@ -52,7 +58,7 @@ block, because bits 63:60 of a beat are ignored.
 
 The table below is written by ``scripts/pin_table.py`` from the DEF of the
 finished top (``make pin-table PIN_RUN=NAME``, which reads
-``build/bce_top/final.def``), here from ``top-finish-6``.
+``build/bce_top/final.def``), here from ``top-finish-8``.
 
 .. include:: integration_pins.rst
 
@@ -86,26 +92,26 @@ over the block on every layer and check density with the block in place.
      - Value
      - Run
    * - Static IR drop of the top, VDD and VSS (limit 1.5%)
-     - 0.079% and 0.081%
-     - ``top-signoff-6``
+     - 0.076% and 0.083%
+     - ``top-signoff-8``
    * - Static IR drop of the tile, VDD and VSS (limit 1.5%)
      - 0.060% and 0.054%
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Static IR drop summed over the levels, VDD and VSS, slow corner,
        data nets at 0.2 transitions a cycle (limit 3%)
-     - 0.733% and 0.689%, with 128.00 mW in the top and 18.60 mW in each
+     - 0.863% and 0.744%, with 129.00 mW in the top and 18.60 mW in each
        tile
-     - ``make ir-sum`` on ``top-finish-6`` and ``tile-finish-11``
+     - ``make ir-sum`` on ``top-finish-8`` and ``tile-finish-12``
    * - Power at full load, 16-carrier workload, typical corner
-     - 67.27 mW: 25.96 mW in the top's own cells, 41.02 mW in the four
+     - 67.34 mW: 26.03 mW in the top's own cells, 41.02 mW in the four
        tiles (10.25 mW each), about 0.3 mW in the six SRAMs
-     - ``top-signoff-6``, tiles from ``tile-signoff-8``
+     - ``top-signoff-8``, tiles from ``tile-signoff-9``
    * - Idle standard-cell power against full load (limit 15%)
-     - 7.515 mW against 68.339 mW, 11.00%
-     - ``make idle-power`` on ``top-finish-6`` and ``tile-finish-11``
+     - 7.320 mW against 68.406 mW, 10.70%
+     - ``make idle-power`` on ``top-finish-8`` and ``tile-finish-12``
    * - Shapes on TopMetal2
      - none in either level's GDS
-     - ``make topmetal2`` on ``top-finish-6`` and ``tile-finish-11``
+     - ``make topmetal2`` on ``top-finish-8`` and ``tile-finish-12``
 
 
 Clocks
@@ -159,7 +165,7 @@ Each tile's pipeline registers hang below a clock gate at the tile's clock
 pin, the root gate, which stops them while no window is in the tile. The two
 template-bank gates sit beside it on the same pin. These gates add to the
 tile's insertion delay, so the top's tree reaches each tile's clock pin
-earlier by that delay, and the tile registers are clocked within 0.04 ns of
+earlier by that delay, and the tile registers are clocked within 0.05 ns of
 the mean of the top's ``core_clk`` registers (last row of the table below).
 The tiles are inside the block, so your tree sees only ``core_clk``. Every
 clock gate takes ``scan_en`` as its test enable, so all gated clocks run
@@ -181,69 +187,69 @@ slow and fast corners only.
      - Fast
      - Run
    * - ``core_clk`` insertion delay, mean over its registers
-     - 3.268 ns
-     - 2.098 ns
-     - 1.444 ns
-     - ``top-signoff-6``
+     - 3.210 ns
+     - 2.065 ns
+     - 1.427 ns
+     - ``top-signoff-8``
    * - ``core_clk`` late arrival, earliest to latest of the top's 7,378
        registers
-     - 3.212 to 3.659 ns
+     - 3.167 to 3.531 ns
      - not measured
-     - 1.432 to 1.604 ns
-     - ``make clock-table`` on ``top-finish-6``
+     - 1.413 to 1.571 ns
+     - ``make clock-table`` on ``top-finish-8``
    * - ``core_clk`` port skew, ``func`` (sign-off's limit 0.5 ns)
-     - 0.149 ns
-     - 0.109 ns
-     - 0.077 ns
-     - ``top-signoff-6``
+     - 0.142 ns
+     - 0.080 ns
+     - 0.052 ns
+     - ``top-signoff-8``
    * - ``core_clk`` port skew, ``shift`` (sign-off's limit 1.2 ns)
-     - 0.217 ns
-     - 0.126 ns
-     - 0.083 ns
-     - ``top-signoff-6``
+     - 0.193 ns
+     - 0.099 ns
+     - 0.081 ns
+     - ``top-signoff-8``
    * - ``reg_clk`` insertion delay, mean over its registers
-     - 0.662 ns
-     - 0.424 ns
-     - 0.286 ns
-     - ``top-signoff-6``
+     - 0.667 ns
+     - 0.428 ns
+     - 0.288 ns
+     - ``top-signoff-8``
    * - ``reg_clk`` late arrival, earliest to latest of its 87 registers
-     - 0.654 to 0.735 ns
+     - 0.662 to 0.734 ns
      - not measured
-     - 0.284 to 0.314 ns
-     - ``make clock-table`` on ``top-finish-6``
+     - 0.286 to 0.314 ns
+     - ``make clock-table`` on ``top-finish-8``
    * - ``reg_clk`` port skew, ``func`` (sign-off's limit 0.6 ns)
-     - 0.039 ns
+     - 0.037 ns
      - 0.024 ns
      - 0.015 ns
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - Input capacitance of ``core_clk`` and ``reg_clk``
-     - 18.5 fF, 21.6 fF
-     - 19.3 fF, 22.1 fF
-     - 20.4 fF, 22.8 fF
-     - views of ``top-finish-6``
+     - 18.5 fF, 22.2 fF
+     - 19.3 fF, 22.6 fF
+     - 20.4 fF, 23.3 fF
+     - views of ``top-finish-8``
    * - Tile insertion delay, root gate included, mean over its registers
      - 1.471 ns
      - 0.926 ns
      - 0.620 ns
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Tile port skew (sign-off's limit 0.3 ns)
      - 0.092 ns
      - 0.061 ns
      - 0.045 ns
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Late arrival at the four tile clock pins
-     - 2.024 to 2.039 ns
+     - 1.928 to 1.930 ns
      - not measured
-     - 0.890 to 0.902 ns
-     - ``make clock-table`` on ``top-finish-6``
+     - 0.846 to 0.856 ns
+     - ``make clock-table`` on ``top-finish-8``
    * - Tile registers (pin arrival and the tile's insertion delay) against
        the mean of the top's ``core_clk`` registers
-     - +0.016 to +0.032 ns
+     - -0.017 to -0.015 ns
      - not measured
-     - -0.016 to -0.003 ns
-     - ``make clock-table`` on ``top-finish-6``
+     - -0.041 to -0.031 ns
+     - ``make clock-table`` on ``top-finish-8``
 
-The views of ``top-finish-6`` are the abstract and timing views that the
+The views of ``top-finish-8`` are the abstract and timing views that the
 flow's view stage (``flow/scripts/views.tcl``, as ``make handoff`` runs it)
 writes from that run's database. The views committed under
 ``handoff/bce_top/`` are these files.
@@ -329,8 +335,8 @@ starts or ends at a port, in ``func``. The sign-off report names only the
 worst path of each kind of check at each corner, so each figure covers a
 group of ports. Where the worst path of a kind lies inside the block, the
 table gives its slack as a bound. At the typical and fast corners the
-block's worst setup path starts at ``hit_ready`` (+1.797 ns and +2.441 ns in
-``top-signoff-6``).
+block's worst setup path starts at ``hit_ready`` (+1.763 ns and +2.412 ns in
+``top-signoff-8``).
 Every port meets its budget.
 
 .. list-table::
@@ -341,23 +347,23 @@ Every port meets its budget.
      - Setup or recovery, slow
      - Hold or removal, fast
      - Run
-   * - Every output (worst: ``hit_valid`` for setup, ``reg_rdata[11]``
+   * - Every output (worst: ``hit_valid`` for setup, ``reg_rdata[22]``
        for hold)
-     - +2.494 ns
-     - +0.143 ns
-     - ``top-signoff-6``
+     - +2.708 ns
+     - +0.139 ns
+     - ``top-signoff-8``
    * - Every input (worst for hold: ``reg_addr[3]``)
-     - at least +0.370 ns, the block's worst setup, which lies inside it
-     - +0.049 ns
-     - ``top-signoff-6``
+     - at least +0.457 ns, the block's worst setup, which lies inside it
+     - +0.052 ns
+     - ``top-signoff-8``
    * - ``core_rst_n`` at its reset synchronizer
-     - +2.108 ns
+     - +2.193 ns
      - not checked
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - ``reg_rst_n`` at its reset synchronizer
-     - at least +2.108 ns
-     - +0.047 ns
-     - ``top-signoff-6``
+     - at least +2.193 ns
+     - +0.052 ns
+     - ``top-signoff-8``
 
 
 Timing views
@@ -370,15 +376,17 @@ driving cell's own delay table, as if your load sat on that cell's pin, and
 so leaves out the wire from the port buffer to the pin. With the buffer at
 its pin that wire is short but not free: it holds the buffer's via stack,
 about 40 ohm of Via1 and Via2 at 20 ohm each, and up to 85.5 ohm in
-the tile and 129.9 ohm in the top where the route took more vias.
+the tile and 128.6 ohm in the top where the route took more vias.
 ``flow/scripts/view_outputs.tcl`` then times every clock-to-output arc again
 at every load of its table, with the level's own timer, the port's
 extracted net and the load on the pin, and writes those delays and the
 slews at the pin into the view. Entries below the pin's own capacitance,
 which no external load reaches, move with the first entry above it. On
-``tile-finish-11`` and ``top-finish-6`` the re-timing moved the tables by up
-to 20.3 ps in the tile and 31.4 ps in the top, both at 0.6 pF and at the
-fast corner; the record of ``release-run-3`` gives the shift at every load.
+``tile-finish-12`` and ``top-finish-8`` the re-timing moved the tables by up
+to 20.3 ps in the tile and 31.4 ps in the top, both at the fast corner, as
+the view stage reports it. The record of ``release-run-3`` gives the shift at
+every load for the layouts of version 1.1, where both largest shifts were
+at 0.6 pF.
 
 The Liberty view is then checked against the level's own timing by ``make
 check-liberty``. The check opens the finished database with its extracted
@@ -403,7 +411,7 @@ independent model of the wire. The setup and hold arcs still come from
      - ``bce_top``
    * - Setup and hold
      - 0.00 ps worst difference, passed
-     - 0.00 ps worst difference, passed
+     - 0.00 ps worst difference (0.01 ps on hold at typical), passed
    * - Clock to output, second load (0.047 pF)
      - 0.00 ps worst difference, passed
      - 0.00 ps worst difference, passed
@@ -414,8 +422,9 @@ independent model of the wire. The setup and hold arcs still come from
      - none
      - none
 
-The check ran as ``make check-liberty`` on the views of ``tile-finish-11``
-and ``top-finish-6`` in ``release-run-3`` and ``release-run-4``.
+The check ran as ``make check-liberty`` on the views of ``tile-finish-12``
+and ``top-finish-8`` in the project checks of ``make signoff`` on
+``top-finish-8``.
 
 .. list-table:: Port buffer to pin (``make port-wires``, slow SPEF)
    :header-rows: 1
@@ -429,7 +438,7 @@ and ``top-finish-6`` in ``release-run-3`` and ``release-run-4``.
      - 42.9 um (``scan_in[11]``, beside an SRAM halo) and 15.4 um
    * - Resistance, worst and median
      - 85.5 ohm (``win_taps[137]``) and 44.3 ohm
-     - 129.9 ohm (``reg_rdata[21]``) and 47.0 ohm
+     - 128.6 ohm (``s_axis_tdata[55]``) and 47.0 ohm
 
 Every output's table ends at 0.6 pF, the limit of its ``sg13g2_buf_2``.
 Drive a larger load on the chip through a buffer of your own. Above a few
@@ -490,11 +499,11 @@ section Resets at the ports.
        minimum lengths
      - ``s_axis_tready``, ``hit_valid`` and ``reg_ack`` known at every
        clock edge from the assertion of reset on, passed
-     - ``make four-state`` on ``top-finish-6``
+     - ``make four-state`` on ``top-finish-8``
    * - Removal in ``shift``, worst of both resets, slow and fast
-     - +0.215 ns and +0.047 ns, both on ``reg_rst_n`` at its reset
+     - +0.228 ns and +0.052 ns, both on ``reg_rst_n`` at its reset
        synchronizer
-     - ``top-signoff-6``
+     - ``top-signoff-8``
 
 
 Scan and test
@@ -541,23 +550,23 @@ off in the SRAM wrapper, so the block offers no memory test through them.
    * - Length of chains 0 to 15
      - 584 to 586 flops: a tile chain of 379 or 380, then 205 or 206 top
        flops
-     - ``make scan-shift-top`` on ``top-finish-6``
+     - ``make scan-shift-top`` on ``top-finish-8``
    * - Length of chains 16 to 22
      - 585 flops
-     - ``make scan-shift-top`` on ``top-finish-6``
+     - ``make scan-shift-top`` on ``top-finish-8``
    * - Length of chain 23
      - 87 flops
-     - ``make scan-shift-top`` on ``top-finish-6``
+     - ``make scan-shift-top`` on ``top-finish-8``
    * - Scan shift through all 24 chains, the tile netlist in each instance
      - passed
-     - ``make scan-shift-top`` on ``top-finish-6``
+     - ``make scan-shift-top`` on ``top-finish-8``
    * - Scan shift through the tile's own 4 chains (two of 380 flops, two
        of 379)
      - passed
-     - ``make scan-shift`` on ``tile-finish-11``
+     - ``make scan-shift`` on ``tile-finish-12``
    * - Scan flops
      - 7,465 in the top, 1,518 in each tile
-     - ``top-signoff-6``, ``tile-signoff-8``
+     - ``top-signoff-8``, ``tile-signoff-9``
 
 
 Spare cells and metal revision
@@ -578,7 +587,8 @@ region, with the lower left corner of each in microns, its type and its
 orientation. A spare flop's clock pin is tied low, so wire the clock to it
 as part of the fix, and time the change with the level's netlist and SPEF.
 
-Bits 3:0 of the ``ID`` register hold the metal revision, 1 in this release.
+Bits 3:0 of the ``ID`` register hold the metal revision, 1 in version 1.1
+and in these layouts.
 Each bit is driven by one of a pair of tie cells, a ``sg13g2_tiehi`` and a
 ``sg13g2_tielo`` side by side in one row beside the register port, named
 ``u_regs.u_revision.g_bit[N].u_high`` and ``u_low``. To mark a metal
@@ -613,18 +623,18 @@ therefore count the gates behind the pins. The four unused pins
      - Run
    * - Nets that break an antenna rule in the top
      - none
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - Nets that break an antenna rule in the tile
      - none
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Antenna diodes on a net at a pin of the top
      - none
-     - pin table of ``top-finish-6``
+     - pin table of ``top-finish-8``
    * - Pins with antenna figures in the abstract
      - 2 inputs (the clock pins) with 1.451 um\ :sup:`2` and 144 with
        0.213 um\ :sup:`2` of gate, 123 outputs with 0.707 um\ :sup:`2`
        of diffusion
-     - views of ``top-finish-6``
+     - views of ``top-finish-8``
 
 
 Estimates
@@ -642,33 +652,33 @@ estimates.
      - Rests on
      - Run
    * - Slack of every path from or to an SRAM pin, among them the block's
-       worst hold path at the slow corner, +0.151 ns into an SRAM data
+       worst hold path, +0.051 ns at the slow corner into an SRAM data
        input
      - The kit's Liberty timing model of the macro at each corner
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - Hold at the SRAM inputs at the fast corner, no less than the block's
-       worst hold check there (+0.049 ns, on a register port input)
+       worst hold check there (+0.052 ns, on a register port input)
      - The kit's fast model, characterized at -55 C and read against the
        cells' fast corner at -40 C
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - SRAM power (about 0.3 mW at full load) and the SRAMs' share of the
        current in the IR-drop figures
      - The kit's Liberty power tables
-     - ``top-signoff-6``, ``make idle-power`` and ``make ir-sum`` on
-       ``top-finish-6``
+     - ``top-signoff-8``, ``make idle-power`` and ``make ir-sum`` on
+       ``top-finish-8``
    * - DRC and LVS inside the SRAMs
      - Not checked, since sign-off treats the macro as a black box and its
        layout is the kit's
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - The top's slack on paths through the tiles
      - Each tile's Liberty timing model. Flat timing across the hierarchy
        checks the same paths with the tile netlists, and finds at least
-       +3.354 ns of setup slack at the slow corner on every tile bus.
-     - ``top-signoff-6``, ``make flat-sta`` on ``top-finish-6``
+       +3.686 ns of setup slack at the slow corner on every tile bus.
+     - ``top-signoff-8``, ``make flat-sta`` on ``top-finish-8``
    * - Antenna on the top's nets into the tiles
      - The gate and diffusion areas of the tile's abstract, not the tile's
        own wires
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - Parasitics at the slow and fast corners
      - The kit's nominal extraction rules, with capacitance scaled by 1.12
        and 0.88
@@ -680,14 +690,20 @@ Open items
 
 Nothing stands in the pending list. Every sign-off check passes at both
 levels, and so does every project check, the check of the Liberty views
-among them (``release-run-4``).
+among them (``tile-signoff-9``, ``top-signoff-8`` and the project checks of
+``make signoff`` on ``top-finish-8``). No release run has been made of
+these layouts.
 
 Two figures are over their plan without being a sign-off item. The top's
-own cells number 37,560 by the flow's count, over the specification's
-ceiling of 34,000; sign-off's size check counts 23,830 with buffers and tie
-cells aside, against its bar of 51,000, and passes. The tile's slack at the
-fast corner is +0.048 ns of hold and the top's +0.047 ns, which leaves little
-room for a change that adds wire to a hold path. The views at loads above a
+own cells number 37,936 by the flow's count, over the specification's
+ceiling of 34,000. Sign-off's size check counts 23,929 with buffers and tie
+cells aside, against its bar of 51,000, and passes. Hold margins are thin.
+The tile has +0.048 ns of hold slack at the fast corner, and the top
++0.051 ns at the slow corner, into an SRAM data input, and +0.052 ns at the
+fast corner. Flat timing across the hierarchy reads +0.010 ns of hold at the
+slow corner into the data inputs of the same SRAM, on the flow's own
+extraction. This leaves little room for a change that adds wire to a hold
+path. The views at loads above a
 few hundred femtofarads follow the timer's delay calculator, which reads
 the buffer-to-pin wire more slowly there than a transistor-level simulation
 (see Timing views).

@@ -221,8 +221,8 @@ window register to the merged hit to 10 cycles, equal for every tile.
    * - Window register to merged hit
      - 9 cycles on every tile
      - Latency unit test (``make latency``, ``tests/unit/latency/run.sh``),
-       on the RTL of the four tiles and the center at commit f47d4a3, in
-       the project checks of ``release-run-3``
+       on the RTL of the four tiles and the center at commit 5fa3816, in
+       the project checks of ``make signoff`` on ``top-finish-8``
 
 The four tiles are copies of one hardened block, so the latency is equal by
 construction. The test drives one matching window through each tile in turn
@@ -1027,18 +1027,19 @@ tile outlines unchanged, on the fixed core of 2,993.76 x 2,396.52 um
      - 48.23%
 
 ``top-floorplan-1`` gives the cell area of ``top-place-5`` again, from
-which the outline was fixed. The RTL built in ``top-finish-6`` has 7,465
-flops, and its floorplan stage starts at 672,324 um\ :sup:`2` of cells, 48.3%
-of the fixed core. ``make utilization-stages`` measures both levels of
-version 1.1 in ``release-run-3``, computed as above:
+which the outline was fixed. The RTL built in ``top-finish-8`` has 7,465
+flops, and its floorplan stage starts at 672,340 um\ :sup:`2` of cells, 48.3%
+of the fixed core. ``make utilization-stages`` measures both present layouts
+in the project checks of ``make signoff`` on ``top-finish-8``, computed as
+above:
 
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Stage
-     - Tile (``tile-finish-11``)
-     - Top (``top-finish-6``)
+     - Tile (``tile-finish-12``)
+     - Top (``top-finish-8``)
      - Starting target
    * - Floorplan
      - 57.7%
@@ -1050,14 +1051,14 @@ version 1.1 in ``release-run-3``, computed as above:
      -
    * - Final layout
      - 65.4%
-     - 51.5%
+     - 51.7%
      -
 
 The cell area grows at placement by the spare cells and the port and repair
 buffers, and after placement by the clock tree, hold repair and the timing
 repair of the later stages. In the same layouts the tile's cells take
 265,802, 285,079 and 301,532 um\ :sup:`2` at the three stages, and the top's
-own cells 672,324, 759,684 and 905,235 um\ :sup:`2`.
+own cells 672,340, 759,417 and 916,537 um\ :sup:`2`.
 
 The second change gave ``ID`` its metal revision field (see Metal revision),
 because the review of version 1.0 found no way to mark a metal revision. It
@@ -1083,16 +1084,16 @@ Units).
      - Placed and routed
    * - Tile
      - 15,000
-     - 20,464, of which 1,518 flops (``tile-signoff-8``)
-     - 19,767 (``tile-finish-11``)
+     - 20,464, of which 1,518 flops (``tile-signoff-9``)
+     - 19,767 (``tile-finish-12``)
    * - Top's own cells
      - 17,000
-     - 36,706, of which 7,465 flops (``top-signoff-6``)
-     - 37,560 (``top-finish-6``)
+     - 36,889, of which 7,465 flops (``top-signoff-8``)
+     - 37,936 (``top-finish-8``)
    * - Four tiles and the top
      - 77,000
-     - 4 x 20,464 + 36,706 = 118,562
-     - 4 x 19,767 + 37,560 = 116,628
+     - 4 x 20,464 + 36,889 = 118,745
+     - 4 x 19,767 + 37,936 = 117,004
 
 The synthesis counts are sign-off's (``synth_cells``) on the synthesized
 netlists of the two runs, and the routed counts are sign-off's placed
@@ -1101,21 +1102,21 @@ counts leave out the four tile and six SRAM instances, which the flow's
 synthesis report includes.
 
 The locked sign-off limits plan 30,000 cells for the tile and 34,000 for the
-top's own, twice the estimates. The routed top has 37,560 cells, over that
+top's own, twice the estimates. The routed top has 37,936 cells, over that
 ceiling of 34,000. Sign-off's size check counts the synthesized netlist
 with buffers and tie cells set aside and allows 1.5 times the plan. It
-passes on both levels, with 16,950 cells in the tile (``tile-signoff-8``)
-and 23,830 at the top (``top-signoff-6``).
+passes on both levels, with 16,950 cells in the tile (``tile-signoff-9``)
+and 23,929 at the top (``top-signoff-8``).
 
 The routed cells fall into the groups below. The table is the output of
 ``make cell-groups`` (``scripts/cell_groups.tcl``) on the two layouts of
 version 1.0, on which it last ran. The script sorts each cell by its
 library cell, and a buffer, inverter or delay cell further by the net that
 it drives and the name that the flow gave it. Fill and decap cells and the
-tile and SRAM instances are not counted. The layouts of version 1.1 add the
-spare cells (272 in the tile and 1,156 at the top, see Spare cells) and hold
-521 and 267 port buffers (``make port-wires`` on the layouts of
-``release-run-3``).
+tile and SRAM instances are not counted. The layouts since version 1.1 add
+the spare cells (272 in the tile and 1,156 at the top, see Spare cells), and
+the present layouts hold 521 and 267 port buffers (``make port-wires`` on
+``tile-finish-12`` and ``top-finish-8``).
 
 .. list-table::
    :header-rows: 1
@@ -1164,13 +1165,13 @@ The counts differ from the estimates for these reasons:
   (0.45 mm\ :sup:`2`).
 - The kit has no full-adder cell, so the adder trees of the tile are built
   from XOR, XNOR and majority gates. The tile's area is close to its
-  estimate (301,706 um\ :sup:`2` in ``tile-signoff-8`` against
+  estimate (301,706 um\ :sup:`2` in ``tile-signoff-9`` against
   0.30 mm\ :sup:`2`), but its cells are smaller on average (15 um\
   :sup:`2` against 20 um\ :sup:`2`), so there are more of them.
 - ABC's speed script adds buffers in synthesis, which the floorplan stage
   removes. With buffers and tie cells set aside, sign-off's size check
-  counts 16,950 of the tile's 20,464 synthesized cells and 23,830 of the
-  top's 36,706. Repair then buffers the nets again for fanout, slew,
+  counts 16,950 of the tile's 20,464 synthesized cells and 23,929 of the
+  top's 36,889. Repair then buffers the nets again for fanout, slew,
   capacitance and timing, and the flow buffers the ports. No repair at
   either level uses the one-drive buffer ``sg13g2_buf_1``, and every port
   buffer of both levels is a two-drive buffer (``sg13g2_buf_2``, see Port
@@ -1198,10 +1199,11 @@ of the tile on the typical library gave 13,722 cells at T = 3, near the
 estimate (see Units). The top's synthesis grew from 30,283 cells in the
 flow's report (``top-floorplan-2``) to 36,942 in ``top-finish-4``, mostly in
 ABC's buffers (3,344 against 9,685). Sign-off counted 20,464 synthesized
-cells of the tile in ``tile-signoff-6``, ``tile-signoff-7`` and
-``tile-signoff-8``, and 36,932 of the top in ``top-signoff-4`` and
-``top-signoff-5``. The top's RTL of version 1.1, with the metal revision,
-gives 36,706 (``top-signoff-6``).
+cells of the tile in ``tile-signoff-6`` to ``tile-signoff-9``, and 36,932
+of the top in ``top-signoff-4`` and ``top-signoff-5``. The top's RTL of
+version 1.1, with the metal revision, gives 36,706 (``top-signoff-6``), and
+the RTL that drops a ``STATS_CMD`` not yet taken when its request falls gives
+36,889 (``top-signoff-8``).
 
 
 Floorplan
@@ -1309,8 +1311,8 @@ height less two SRAM heights and two halos, 2,396.52 - 2 x (191.3 + 10) =
 
 The budgets are the cell areas that each region held in ``top-finish-2``,
 before the clock tree, hold and repair buffers, and they add to 720,000 um\
-:sup:`2`. In ``top-finish-6`` the top's own cells take 759,684 um\ :sup:`2`
-at placement, spare cells included, and 905,235 um\ :sup:`2` in the final
+:sup:`2`. In ``top-finish-8`` the top's own cells take 759,417 um\ :sup:`2`
+at placement, spare cells included, and 916,537 um\ :sup:`2` in the final
 layout (see RTL freeze). The gaps of about 160 um between the SRAMs of a row
 also hold rows, which the table leaves out.
 The top is placed at a target density of 0.55, which leaves room to legalize
@@ -1318,9 +1320,10 @@ the buffers of the clock tree and of hold repair beside the registers.
 
 No project check measures the utilization of each region on its own. For the
 whole top, ``make utilization-stages`` gives 48.3% at the floorplan, 49.5%
-placed and 51.5% in the final layout of ``top-finish-6`` (``release-run-3``),
-counted with the SRAMs and the tile outlines (see RTL freeze). ``make
-check-floorplan-all`` finds no cell inside a macro halo in that run.
+placed and 51.7% in the final layout of ``top-finish-8`` (project checks of
+``make signoff`` on ``top-finish-8``), counted with the SRAMs and the tile
+outlines (see RTL freeze). ``make check-floorplan-all`` finds no cell inside
+a macro halo in that run.
 
 Tiles
 -----
@@ -1330,7 +1333,8 @@ in the east column (MY north, R180 south), so each copy faces the center
 column with its east edge. The channel between the two tiles of a column
 is plain routing, 40 um wide, and its rows are taken out, so no cell is
 placed there. ``make check-floorplan-all`` measures both channels of
-``top-finish-6`` at 40.3 um with no cell in them (``release-run-3``).
+``top-finish-8`` at 40.3 um with no cell in them (project checks of ``make
+signoff`` on ``top-finish-8``).
 
 All signal pins of the tile are on its east edge, on Metal3, at least two
 tracks (0.84 um) apart. The flow spreads them evenly over the middle 70% of
@@ -1352,7 +1356,8 @@ Without the box this corner was filled to 37 to 101% of its area in 20 um
 squares at placement, and the router left 26 violations there after 2 h 19
 min (``tile-finish-6``). With it the squares held 16 to 96% (trial
 ``tile-s9-b``), and ``tile-finish-8`` routed with no violation in 18 minutes.
-``tile-finish-9`` and ``tile-finish-11`` routed with no violation as well.
+``tile-finish-9``, ``tile-finish-11`` and ``tile-finish-12`` routed with no
+violation as well.
 The blockage must be soft. A blockage that is not soft also binds
 legalization, which moved every cell out of the box and crowded its edges,
 and global routing then stopped on congestion around it (trial
@@ -1404,18 +1409,29 @@ south edge, plus up to 14.88 um for the top's pins beside the rows. ``make
 check-floorplan`` fails where a buffer lies beyond its bound, and
 ``tests/floorplan/run.sh`` moves one buffer 40 um inward to show it.
 
-In ``tile-finish-11`` the 521 port buffers lie at most 16.7 um from their
-pins (median 10.6 um), with at most 85.5 ohm of wire between them in the
-slow SPEF (median 44.3 ohm), and in ``top-finish-6`` the 267 lie at most
-42.9 um away (``scan_in[11]``, over an SRAM halo on the south edge; median
-15.4 um), with at most 129.9 ohm (median 47.0 ohm), as ``make port-wires``
-measures them on the layouts of ``release-run-3``.
+In ``tile-finish-12`` (equal to ``tile-finish-11``) the 521 port buffers
+lie at most 16.7 um from their pins (median 10.6 um), with at most 85.5 ohm
+of wire between them in the slow SPEF (median 44.3 ohm). In
+``top-finish-8`` the 267 lie at most 42.9 um away (``scan_in[11]``, over an
+SRAM halo on the south edge, median 15.4 um), with at most 128.6 ohm
+(``s_axis_tdata[55]``, median 47.0 ohm). ``make port-wires`` measures both
+on these layouts.
 
 Layout
 ------
 
 You can draw both pictures again from the final GDS with ``make
-pictures-final``. The layouts of version 1.1, ``tile-finish-11`` and
+pictures-final``. They show the present layouts, ``tile-finish-12`` and
+``top-finish-8``, built in a working build of commit 5fa3816 and signed off
+there by ``make signoff``. ``tile-finish-12`` is byte for byte
+``tile-finish-11``. ``top-finish-8`` is the top laid out again for the RTL
+that drops a ``STATS_CMD`` not yet taken when its request falls, with a
+repair round in its ECO stage for the pins that the ECO's own routing takes
+over their capacitance or slew limit. Their sign-off runs ``tile-signoff-9`` and
+``top-signoff-8`` gave SIGNOFF PASS at both levels, and every project check
+passed. No release run has been made of them.
+
+The layouts of version 1.1, ``tile-finish-11`` and
 ``top-finish-6``, were built by ``make release`` in ``release-run-3``, in a
 clone of the repository with an empty build folder, from the inputs of
 commit f47d4a3. Their sign-off runs ``tile-signoff-8`` and
@@ -1434,15 +1450,15 @@ at commit 274b862.
    :alt: Routed top: feeder and statistics SRAMs along the north and south
          edges, the four tiles around the center column
 
-   The routed top of ``top-finish-6``, with the strips of 100, 924 and
+   The routed top of ``top-finish-8``, with the strips of 100, 924 and
    596 um.
 
 .. figure:: ../runs/bce_tile_final.png
    :width: 450px
    :alt: Routed tile, square, with its pins along the east edge
 
-   The routed tile of ``tile-finish-11``, as placed for tile 0, with its pins
-   on the east edge.
+   The routed tile of ``tile-finish-12`` (equal to ``tile-finish-11``), as
+   placed for tile 0, with its pins on the east edge.
 
 Statistics sequencer
 --------------------
@@ -1485,7 +1501,7 @@ register through no more than a few gates: the operation fields, the slot
 phase and the sweep address out to the macro, and the result register back
 to the output FIFO and the host record latch, selected by the macro bit of
 the key. Sign-off's setup check on the routed top is the test of these
-budgets, and ``top-signoff-6`` passes it with a worst setup slack of +0.370 ns
+budgets, and ``top-signoff-8`` passes it with a worst setup slack of +0.457 ns
 at the slow corner over the whole top.
 
 Routing
@@ -1699,25 +1715,29 @@ up to 12 points above the starting target.
    * - Share of the fixed core
      - 1.00% of 460,821 um\ :sup:`2`
      - 0.27% of 7,174,606 um\ :sup:`2`
-   * - Placed utilization, 1.0 and 1.1 with spares
-     - 60.9% (``tile-finish-9``), 61.9% (``tile-finish-11``)
-     - 49.3% (``top-finish-5``), 49.5% (``top-finish-6``)
+   * - Placed utilization, 1.0 without spares, then 1.1 and the present
+       layout with them
+     - 60.9% (``tile-finish-9``), 61.9% (``tile-finish-11``), 61.9%
+       (``tile-finish-12``)
+     - 49.3% (``top-finish-5``), 49.5% (``top-finish-6``), 49.5%
+       (``top-finish-8``)
    * - Placed utilization allowed
      - 70%
      - 60%
-   * - Final utilization, 1.0 and 1.1 with spares
-     - 64.4% (``tile-finish-9``), 65.4% (``tile-finish-11``)
-     - 51.4% (``top-finish-5``), 51.5% (``top-finish-6``)
+   * - Final utilization, 1.0 without spares, then 1.1 and the present
+       layout with them
+     - 64.4% (``tile-finish-9``), 65.4% (``tile-finish-11``), 65.4%
+       (``tile-finish-12``)
+     - 51.4% (``top-finish-5``), 51.5% (``top-finish-6``), 51.7%
+       (``top-finish-8``)
 
 The utilizations are computed as in Area and outline, by ``make
-utilization-stages``, for version 1.1 in ``release-run-3``. The trials
-``tile-spares-2`` and ``top-place-spares-1``, which first placed the spare
-cells, gave the same placed utilizations. ``tile-signoff-8`` and
-``top-signoff-6`` pass every sign-off check with the spare cells in,
-equivalence, LVS, gate simulation and structure included, but two that
-could not pass at the time: the comparison of the hand-off views, which
-were still those of version 1.0, and the top's check of the levels, which
-reads the tile's verdict.
+utilization-stages``, for version 1.1 in ``release-run-3`` and for the
+present layouts in the project checks of ``make signoff`` on
+``top-finish-8``. The trials ``tile-spares-2`` and ``top-place-spares-1``,
+which first placed the spare cells, gave the same placed utilizations.
+``tile-signoff-9`` and ``top-signoff-8`` pass every sign-off check with the
+spare cells in, equivalence, LVS, gate simulation and structure included.
 
 The placement stage inserts the clusters just before global placement
 (``flow/scripts/spares.tcl``). Each spare cell is placed ``LOCKED`` and
@@ -1745,7 +1765,7 @@ four pairs form one row, each high cell abutting its low cell, bit 0 first,
 pins, beside the register block. They are ``LOCKED`` and dont_touch like
 the spare cells, and the floorplan stage's tie cell sharing leaves them
 alone. The placement stage stops when the RTL holds the revision wrapper
-and the top does not have exactly eight such cells. In ``top-finish-6``
+and the top does not have exactly eight such cells. In ``top-finish-8``
 the row runs from (2,945.28, 1,141.56) um to (2,960.64, 1,145.34) um, as in
 the trial ``top-place-spares-2``.
 
@@ -1870,7 +1890,7 @@ port skew is the largest distance of a port register's clock from that
 mean, in ``func`` mode. The spread is the latest register arrival less the
 earliest. The tile's insertion delay includes its root gate.
 
-.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-11``
+.. list-table:: Tile, ``core_clk``, sign-off of ``tile-finish-12``
    :header-rows: 1
    :widths: 34 12 12 12 30
 
@@ -1883,28 +1903,28 @@ earliest. The tile's insertion delay includes its root gate.
      - 1.471 ns
      - 0.926 ns
      - 0.620 ns
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Port skew, 861 port registers (limit 0.3 ns)
      - 0.092 ns
      - 0.061 ns
      - 0.045 ns
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Clock pin slew, 1,518 pins (limit 150 ps)
      -
      - 76.2 ps
      -
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
 
 ``make clock-table`` measures the top's tree after the clock-tree stage, on
 placement's wire estimate, and on the final layout, on the flow's extracted
-parasitics. The figures below are from ``top-finish-5`` of version 1.0, the
-last layout on which it ran. The table gives the median register arrival
-as the insertion delay, where sign-off gives the mean. A tile's registers
+parasitics. The figures below are from ``top-finish-8``. The table gives
+the median register arrival as the insertion delay, where sign-off gives the
+mean. A tile's registers
 are counted at the tile's clock pin plus the insertion delay of its view,
 and an SRAM's lead is the mean arrival of the registers at its pins less
 that of its clock pin.
 
-.. list-table:: Top, ``make clock-table`` on ``top-finish-5``
+.. list-table:: Top, ``make clock-table`` on ``top-finish-8``
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -1914,45 +1934,44 @@ that of its clock pin.
      - Routed, slow
      - Routed, fast
    * - ``core_clk`` insertion delay (median of 7,378 registers)
-     - 3.533 ns
-     - 1.478 ns
-     - 3.524 ns
-     - 1.558 ns
+     - 3.421 ns
+     - 1.430 ns
+     - 3.375 ns
+     - 1.498 ns
    * - ``core_clk`` spread
-     - 0.223 ns
-     - 0.109 ns
-     - 0.481 ns
-     - 0.212 ns
+     - 0.219 ns
+     - 0.144 ns
+     - 0.364 ns
+     - 0.158 ns
    * - ``reg_clk`` insertion delay (median of 87 registers)
-     - 0.759 ns
-     - 0.314 ns
-     - 0.816 ns
-     - 0.340 ns
+     - 0.752 ns
+     - 0.311 ns
+     - 0.710 ns
+     - 0.304 ns
    * - ``reg_clk`` spread
-     - 0.103 ns
-     - 0.039 ns
-     - 0.168 ns
-     - 0.059 ns
+     - 0.097 ns
+     - 0.035 ns
+     - 0.072 ns
+     - 0.028 ns
    * - Tile registers against the ``core_clk`` mean
-     - +0.030 to +0.041 ns
-     - +0.032 to +0.041 ns
-     - -0.078 to -0.070 ns
-     - -0.052 to -0.045 ns
+     - +0.055 to +0.066 ns
+     - +0.035 to +0.044 ns
+     - -0.017 to -0.015 ns
+     - -0.041 to -0.031 ns
    * - SRAM lead
-     - 0.977 to 1.062 ns
-     - 0.417 to 0.457 ns
-     - 0.929 to 1.076 ns
-     - 0.421 to 0.470 ns
+     - 0.998 to 1.045 ns
+     - 0.413 to 0.482 ns
+     - 0.930 to 1.149 ns
+     - 0.457 to 0.525 ns
    * - Worst clock pin slew (150 ps limit, no pin over)
-     - 149.3 ps
-     - 99.7 ps
-     - 110.5 ps
-     - 41.6 ps
+     - 125.6 ps
+     - 78.7 ps
+     - 105.0 ps
+     - 52.0 ps
 
-Sign-off measures the top of version 1.1 on its own extraction, at all
-three corners:
+Sign-off measures the top on its own extraction, at all three corners:
 
-.. list-table:: Top, sign-off of ``top-finish-6`` (``top-signoff-6``)
+.. list-table:: Top, sign-off of ``top-finish-8`` (``top-signoff-8``)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -1962,41 +1981,42 @@ three corners:
      - Fast
      - Limit
    * - ``core_clk`` insertion delay
-     - 3.268 ns
-     - 2.098 ns
-     - 1.444 ns
+     - 3.210 ns
+     - 2.065 ns
+     - 1.427 ns
      -
    * - ``core_clk`` port skew, 552 port registers
-     - 0.149 ns
-     - 0.109 ns
-     - 0.077 ns
+     - 0.142 ns
+     - 0.080 ns
+     - 0.052 ns
      - 0.5 ns
    * - ``reg_clk`` insertion delay
-     - 0.662 ns
-     - 0.424 ns
-     - 0.286 ns
+     - 0.667 ns
+     - 0.428 ns
+     - 0.288 ns
      -
    * - ``reg_clk`` port skew, 85 port registers
-     - 0.039 ns
+     - 0.037 ns
      - 0.024 ns
      - 0.015 ns
      - 0.6 ns
    * - Clock pin slew, 7,465 pins
      -
-     - 40.9 ps
+     - 71.5 ps
      -
      - 150 ps
 
-In version 1.0, sign-off's mean arrivals at the top (``top-signoff-5``,
-3.342 ns at the slow corner and 1.475 ns at the fast one) lay 0.17 ns below
-the clock table's at the slow corner and 0.07 ns below at the fast one. The
-two use different extractions, and the difference was not examined further.
-The routed SRAMs of ``top-finish-5`` lead their registers by 0.93 to 1.08 ns
-at the slow corner, close to the 1.0 ns that the tree is built for.
-Sign-off checks the clock pin slew only at the typical corner. The clock
-table gives the slow and fast corners of ``top-finish-5``, so every corner
-of that layout was measured against the 150 ps limit. Of ``top-finish-6``
-and of the tile, only the typical corner is measured.
+Sign-off's mean arrivals at the top (3.210 ns at the slow corner and
+1.427 ns at the fast one) lie 0.16 ns below the clock table's mean at the
+slow corner (3.370 ns) and 0.07 ns below at the fast one (1.498 ns). In
+version 1.0 the gaps were 0.17 and 0.07 ns (``top-signoff-5`` and
+``top-finish-5``). The two use different extractions, and the difference
+was not examined further. The routed SRAMs of ``top-finish-8`` lead their
+registers by 0.93 to 1.15 ns at the slow corner, around the 1.0 ns that the
+tree is built for. Sign-off checks the clock pin slew only at the typical
+corner. The clock table gives the slow and fast corners of ``top-finish-8``,
+so every corner of that layout is measured against the 150 ps limit. Of the
+tile, only the typical corner is measured.
 
 Scan
 ----
@@ -2022,11 +2042,12 @@ A tile chain holds 379 or 380 flops. The top shares its own ``core_clk``
 flops among the 23 ``core_clk`` chains so that every whole chain, tile part
 included, holds about 585 flops. That is 13,450 ``core_clk`` flops in all,
 6,072 in the four tiles and 7,378 in the top (its 7,465 flops in
-``top-finish-6`` less the 87 of the ``reg_clk`` chain). The spare flops are
+``top-finish-8`` less the 87 of the ``reg_clk`` chain). The spare flops are
 in no chain (see Spare cells). ``make scan-shift-top`` shifts through every
-chain of ``top-finish-6`` and passes (``release-run-3``), with the 23
-``core_clk`` chains 584 to 586 flops long, 16 of them through a tile chain,
-and ``make scan-shift`` passes on the tile's chains of 379 and 380 flops. On
+chain of ``top-finish-8`` and passes (project checks of ``make signoff`` on
+``top-finish-8``), with the 23 ``core_clk`` chains 584 to 586 flops long, 16
+of them through a tile chain, and ``make scan-shift`` passes on the tile's
+chains of 379 and 380 flops. On
 ``top-finish-5``, ``make check-floorplan-all`` gave 585 to 586, since it
 counts every tile chain as 380 flops. The scan outputs are tied to 0 in the
 RTL, and the flow stitches the chains after global placement.
@@ -2128,26 +2149,26 @@ and adds the worst drops of the two levels on each rail. You run it with
      - 0.060%
      - 0.054%
      - 1.5%
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Top
-     - 0.079%
-     - 0.081%
+     - 0.076%
+     - 0.083%
      - 1.5%
-     - ``top-signoff-6``
+     - ``top-signoff-8``
    * - Tile and top, summed
-     - 0.733%
-     - 0.689%
+     - 0.863%
+     - 0.744%
      - 3%
-     - ``make ir-sum`` on ``top-finish-6`` with ``tile-finish-11``
-       (``release-run-3``)
+     - ``make ir-sum`` on ``top-finish-8`` with ``tile-finish-12``
+       (project checks of ``make signoff`` on ``top-finish-8``)
 
 The sum is larger than the two sign-off figures because the script takes
 the slow corner's Liberty and 0.2 transitions a cycle on every data net. A
 tile then draws 18.60 mW, against sign-off's 10.25 mW, and the top's own
-cells 128.00 mW. The script finds 0.192% (VDD) and 0.357% (VSS) in the tile
-and 0.542% and 0.332% at the top. Sign-off's worst points at the top lie in
-the center column on the line of the tile channels (0.942 mV on VDD and
-0.971 mV on VSS).
+cells 129.00 mW. The script finds 0.192% (VDD) and 0.357% (VSS) in the tile
+and 0.671% and 0.387% at the top. Sign-off's worst points at the top lie in
+the center column near the line of the tile channels (0.916 mV on VDD and
+0.993 mV on VSS).
 
 Idle power
 ----------
@@ -2169,21 +2190,21 @@ estimate from the kit's SRAM model). You run it with ``make idle-power``.
      - Power
      - Run
    * - Full load, 14,913.7 to 169,541.5 ns of the workload
-     - 68.339 mW
-     - ``make idle-power`` on ``top-finish-6`` with ``tile-finish-11``
-       (``release-run-3``)
+     - 68.406 mW
+     - ``make idle-power`` on ``top-finish-8`` with ``tile-finish-12``
+       (project checks of ``make signoff`` on ``top-finish-8``)
    * - Idle, 387,013.7 to 407,012.0 ns of the workload
-     - 7.515 mW
+     - 7.320 mW
      - same
    * - Idle against full load (limit 15%)
-     - 11.00%
+     - 10.70%
      - same
    * - Full load, tile, at sign-off
      - 10.25 mW
-     - ``tile-signoff-8``
+     - ``tile-signoff-9``
    * - Full load, top with its four tiles and the SRAMs, at sign-off
-     - 67.27 mW
-     - ``top-signoff-6``
+     - 67.34 mW
+     - ``top-signoff-8``
 
 Sign-off's figure for the top counts each tile with the 10.25 mW of its own
 run and the SRAMs by the kit's model, so its SRAM part is an estimate. The

@@ -12,11 +12,12 @@ SRAMs.
 
 ![Routed bce_top: feeder and statistics SRAMs along the north and south edges, the four tiles around the center column, ingress strip west, hit FIFO and register port east](runs/bce_top_final.png)
 
-The picture is the routed top of `top-finish-6`, the layout of version 1.1,
-drawn from its GDS by `scripts/layout_picture.py` as `make pictures-final`
-draws it: the west strip of 100 um, the center column of 924 um and the east
-strip of 596 um, with the SRAMs along the north and south edges.
-`runs/bce_tile_final.png` shows the routed tile of `tile-finish-11`.
+The picture is the routed top of `top-finish-8`, the present layout, drawn
+from its GDS by `scripts/layout_picture.py` as `make pictures-final` draws
+it: the west strip of 100 um, the center column of 924 um and the east strip
+of 596 um, with the SRAMs along the north and south edges.
+`runs/bce_tile_final.png` shows the routed tile of `tile-finish-12`, which is
+byte for byte `tile-finish-11`.
 
 ## Targets and results
 
@@ -30,39 +31,51 @@ script that `make release` does not run. Both levels give SIGNOFF PASS in `make 
 and again under `--release`, and every project check passes, the Liberty
 check included. The layouts are byte for byte those of `tile-finish-11` and
 `top-finish-6`, built first by `release-run-3` (`runs/release_run_3.rst`),
-from which the committed views and `runs/signoff.csv` come. Commits after
-49be12a change only the README, `doc/`, `runs/` and `handoff/README.md`. Version 1.0
-stays buildable from its own commit, 274b862. Every run is listed in
-`runs/runs.rst`.
+from which the views of version 1.1 come. Commits after 49be12a change the
+top's RTL and flow, so version 1.1 is built from its own commit, as version
+1.0 is from 274b862. Every run is listed in `runs/runs.rst`.
+
+The table describes the present layouts, which are not released. The top's
+RTL now drops a `STATS_CMD` that the statistics pipeline has not yet taken
+when the core side sees its request fall, and the top's ECO stage repairs,
+on wires extracted again, any pin that the ECO's own routing takes over its
+capacitance or slew limit. The top was laid out again as `top-finish-8`.
+The tile's RTL is unchanged, and its rebuild, `tile-finish-12`, is byte for
+byte `tile-finish-11`. The figures come from `make signoff` in a working
+build of commit 5fa3816, with `signoff run --record` on both levels
+(`tile-signoff-9`, `top-signoff-8`) and the project checks of the same run,
+and from `make port-wires` on the same layouts. This was not a release run,
+and `signoff run --release` was not run on these layouts
+(`runs/stats_cmd_drop_1.rst`).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, `rebuilt` and `record` included; SIGNOFF PASS under `--release` | release-run-4 |
-| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 32 checks passed, `rebuilt`, `levels` and `record` included; SIGNOFF PASS under `--release` | release-run-4 |
-| Setup, bce_tile, func, slow / typical / fast | 0 | +0.327 / +1.500 / +2.150 ns | release-run-4 |
-| Hold, bce_tile, slow / typical / fast | 0 | +0.201 / +0.105 / +0.048 ns | release-run-4 |
-| Setup, bce_top, func, slow / typical / fast | 0 | +0.370 / +1.797 / +2.441 ns; shift met by over 25 ns | release-run-4 |
-| Hold, bce_top, slow / typical / fast | 0 | +0.151 / +0.100 / +0.047 ns; recovery and removal met in both modes | release-run-4 |
-| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.149 ns at slow (`core_clk`, functional), clock slew 40.9 ps at typical | release-run-4 |
-| Flat timing across the hierarchy, func and shift | 0 | setup +0.097 ns at slow, hold +0.026 ns at fast | release-run-4 (`make flat-sta`) |
-| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | release-run-4 (bench) |
+| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` included; `record` wrote the run's figures to `runs/signoff.csv` | tile-signoff-9 |
+| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, `rebuilt` and `levels` included; `record` as for the tile | top-signoff-8 |
+| Setup, bce_tile, func, slow / typical / fast | 0 | +0.327 / +1.500 / +2.150 ns | tile-signoff-9 |
+| Hold, bce_tile, slow / typical / fast | 0 | +0.201 / +0.105 / +0.048 ns | tile-signoff-9 |
+| Setup, bce_top, func, slow / typical / fast | 0 | +0.457 / +1.763 / +2.412 ns; shift met by over 25 ns | top-signoff-8 |
+| Hold, bce_top, slow / typical / fast | 0 | +0.051 / +0.078 / +0.052 ns; recovery and removal met in both modes | top-signoff-8 |
+| Clock checks, bce_top (port skew, clock slew) | 0.5 ns, 150 ps | port skew 0.142 ns at slow (`core_clk`, functional), clock slew 71.5 ps at typical | top-signoff-8 |
+| Flat timing across the hierarchy, func and shift | 0 | setup +0.177 ns at slow, hold +0.010 ns at slow and +0.028 ns at fast | project checks (`make flat-sta`) |
+| Throughput, cycles a segment | at most 319 | 319 (`bench_segment_cycles`) | top-signoff-8 (bench) |
 | Throughput, engine rate | at least 94.0 Msps | 94.3 Msps (`bench_engine_msps`) | same |
-| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | release-run-4 (`make latency`) |
-| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | release-run-4 (`make utilization-stages`) |
+| Window register to merged hit | at most 10 cycles, equal for every tile | 9 cycles on every tile | project checks (`make latency`) |
+| Starting utilization, tile | 58% | 57.7% (outline fixed: core 677.28 x 680.40 um) | project checks (`make utilization-stages`) |
 | Starting utilization, top | 48%, 1.25:1 | 48.3% (outline fixed at 48.0%: core 2,993.76 x 2,396.52 um) | same |
-| Cells, bce_tile (routed) | ceiling 30,000 | 19,767, of which 272 spare cells and their ties | release-run-4 (sign-off's placed cells) |
-| Cells, bce_top's own (routed) | ceiling 34,000 | 37,560 by the flow's count, over the ceiling, of which 1,156 spare cells and their ties; `signoff`'s size check counts 23,830 with buffers and ties aside and passes | same |
-| Placed cells in all, four tiles and the top | about 77,000 | 116,628 (4 x 19,767 + 37,560) at T = 3, the lowest accepted T (specification, section Cell counts) | same |
-| Static IR drop, bce_tile / bce_top | 1.5% each | 0.060% / 0.081% (sign-off, ideal supplies at the pins) | release-run-4 |
-| Static IR drop summed over the levels | 3% a rail | 0.733% (VDD) and 0.689% (VSS), slow corner | release-run-4 (`make ir-sum`) |
-| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | release-run-4 |
-| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 266.7 fF against 300) | release-run-4 |
-| Idle standard-cell power | at most 15% of full load | 11.00% | release-run-4 (`make idle-power`) |
-| Full-load power | none set | bce_top 67.3 mW, bce_tile 10.25 mW, on the workload at typical | release-run-4 |
-| Coverage, lines and branches | 90% | bce_top 99.18%, 97.05%; bce_tile 100%, 100% | release-run-4 |
-| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | release-run-4 |
-| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | 0.00 ps on every arc compared, at every corner of both levels | release-run-4 (`make check-liberty`) |
-| Port buffer to pin, worst / median | bound of the floorplan check | tile 16.7 / 10.6 um and 85.5 / 44.3 ohm; top 42.9 / 15.4 um and 129.9 / 47.0 ohm (slow SPEF) | release-run-4 (`make port-wires`, `make check-floorplan-all`) |
+| Cells, bce_tile (routed) | ceiling 30,000 | 19,767, of which 272 spare cells and their ties | tile-signoff-9 (sign-off's placed cells) |
+| Cells, bce_top's own (routed) | ceiling 34,000 | 37,936 by the flow's count, over the ceiling, of which 1,156 spare cells and their ties; `signoff`'s size check counts 23,929 with buffers and ties aside and passes | top-signoff-8 (sign-off's placed cells) |
+| Placed cells in all, four tiles and the top | about 77,000 | 117,004 (4 x 19,767 + 37,936) at T = 3, the lowest accepted T (specification, section Cell counts) | same |
+| Static IR drop, bce_tile / bce_top | 1.5% each | 0.060% / 0.083% (sign-off, ideal supplies at the pins) | tile-signoff-9, top-signoff-8 |
+| Static IR drop summed over the levels | 3% a rail | 0.863% (VDD) and 0.744% (VSS), slow corner | project checks (`make ir-sum`) |
+| DRC and LVS, both levels | no marker | DRC 0 markers each (density not checked); LVS 9 of 9 items (tile) and 11 of 11 (top) | tile-signoff-9, top-signoff-8 |
+| Antenna and electrical, both levels | none, Liberty limits | no net over the antenna ratio; no pin over its slew, capacitance or fan-out limit (top's worst capacitance 259.9 fF against 300) | tile-signoff-9, top-signoff-8 |
+| Idle standard-cell power | at most 15% of full load | 10.70% | project checks (`make idle-power`) |
+| Full-load power | none set | bce_top 67.3 mW, bce_tile 10.25 mW, on the workload at typical | top-signoff-8, tile-signoff-9 |
+| Coverage, lines and branches | 90% | bce_top 99.39%, 97.33%; bce_tile 100%, 100% | top-signoff-8, tile-signoff-9 |
+| Mutants, bce_top / bce_tile | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | top-signoff-8, tile-signoff-9 |
+| Liberty views against each level's own timing | within 5 ps, 25 ps at the largest load | 0.00 ps on every arc compared at every corner of both levels, but 0.01 ps on the top's hold arcs at typical | project checks (`make check-liberty`) |
+| Port buffer to pin, worst / median | bound of the floorplan check | tile 16.7 / 10.6 um and 85.5 / 44.3 ohm; top 42.9 / 15.4 um and 128.6 / 47.0 ohm (slow SPEF) | `make port-wires`, project checks (`make check-floorplan-all`) |
 
 ## Closed and open
 

@@ -1,7 +1,8 @@
 # Hand-off views
 
 These are the abstract and timing views of the correlator tile `bce_tile` and
-of the top `bce_top` of version 1.1, as chip integration reads them. Each
+of the top `bce_top` as built after version 1.1, as chip integration reads
+them. Each
 file begins with a comment that names its generator: `make handoff`, which
 runs `flow/scripts/views.tcl` on the level's finished database, times each
 Liberty view's clock-to-output tables again with
@@ -10,10 +11,15 @@ Liberty view's clock-to-output tables again with
 pin and type. `write_timing_model` lists a pin's arcs to two clocks (the
 top's `scan_en`, to `core_clk` and `reg_clk`) in either order from run to
 run, and the sorted copies are equal between runs. The committed files were
-written by `make handoff` from the finished databases of `tile-finish-11`
-and `top-finish-6`, the layouts of version 1.1 that `release-run-3` built,
-and committed at 05de65c. The release run `release-run-4` built them again,
-and its `rebuilt` check found them equal to the committed files.
+written by `make handoff` from the finished databases of the present
+layouts, `tile-finish-12` and `top-finish-8`. The tile's views and the top's
+LEF are those of version 1.1, committed at 05de65c, since `tile-finish-12` is
+byte for byte `tile-finish-11` and the top's abstract did not change. The
+top's Liberty views were written from `top-finish-8` and committed at
+5fa3816. The `rebuilt` checks of `tile-signoff-9` and `top-signoff-8`, in
+`make signoff` in a working build of that commit, found every committed view
+equal to the one just built. No release run has been made of these views.
+The views of version 1.1 stand at its release commit, 49be12a.
 
 | File | Contents |
 |---|---|
@@ -45,8 +51,9 @@ port buffer to the pin. `flow/scripts/view_outputs.tcl` then times every
 clock-to-output arc again at every load of its table, with the level's own
 timer, the port's extracted net of the same corner and the load on the pin,
 and writes those delays and the slews at the pin into the view. On
-`tile-finish-11` and `top-finish-6` this moved the tables by up to 20.3 ps
-in the tile and 31.4 ps in the top, both at 0.6 pF (`release-run-3`). The
+`tile-finish-12` and `top-finish-8` this moved the tables by up to 20.3 ps
+in the tile and 31.4 ps in the top, both at the fast corner, as the view
+stage reports it. The
 Obelisk-BCE integration notes, section Timing views, describe the method.
 
 The views leave out derates and clock uncertainty, which you apply at the
@@ -65,8 +72,8 @@ input, has a port buffer of its own, `sg13g2_buf_2`, fixed at its pin before
 global placement. In version 1.0 the buffers stayed where global placement put
 them, and the top's outputs had `sg13g2_buf_8`. In the tile each buffer lies
 at most 16.7 um from its pin, through at most 85.5 ohm in the slow SPEF, and
-in the top at most 42.9 um, through at most 129.9 ohm (`make port-wires` on
-the layouts of `release-run-3`).
+in the top at most 42.9 um, through at most 128.6 ohm (`make port-wires` on
+`tile-finish-12` and `top-finish-8`).
 
 Every output's clock-to-output table runs from 0.001 pF to 0.6 pF at both
 levels. Each output can drive up to 0.6 pF, the limit of `sg13g2_buf_2`. A
@@ -88,8 +95,8 @@ load that the table entry stands for. It fails beyond 5 ps, or 25 ps at the
 largest load. The clock-to-output tables are timed by the same timer in the
 same setting, so for those arcs the check shows that the re-timing worked
 and is not an independent model of the wire. On the committed views it gave
-these worst differences (`make check-liberty` on `tile-finish-11` and
-`top-finish-6` in `release-run-3`):
+these worst differences (`make check-liberty` on `tile-finish-12` and
+`top-finish-8`, in the project checks of `make signoff` on `top-finish-8`):
 
 | Level, corner | Setup | Hold | Clock to output, 0.047 pF | Clock to output, 0.6 pF |
 |---|---|---|---|---|
@@ -97,7 +104,7 @@ these worst differences (`make check-liberty` on `tile-finish-11` and
 | bce_tile, typical | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
 | bce_tile, fast | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
 | bce_top, slow | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
-| bce_top, typical | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
+| bce_top, typical | 0.00 ps | 0.01 ps | 0.00 ps | 0.00 ps |
 | bce_top, fast | 0.00 ps | 0.00 ps | 0.00 ps | 0.00 ps |
 
 The check passes at every corner of both levels. Neither level has a path
@@ -118,7 +125,7 @@ Bits 3:0 of the top's `ID` register hold the metal revision, 1 in version
 1.1. Each bit comes from a pair of tie cells side by side,
 `u_regs.u_revision.g_bit[N].u_high` (`sg13g2_tiehi`) and `u_low`
 (`sg13g2_tielo`). The four pairs form one row beside the register port,
-from (2,945.28, 1,141.56) um to (2,960.64, 1,145.34) um in `top-finish-6`.
+from (2,945.28, 1,141.56) um to (2,960.64, 1,145.34) um in `top-finish-8`.
 To mark a metal revision, move the connection of each bit that changes to
 the other cell of its pair on the metal and via layers. The Obelisk-BCE
 interface, section Registers, gives the field.
