@@ -381,4 +381,6 @@ below, which the review of version 1.0 found.
        in a second build with revision 14 set in ``u_revision``
      - passed on the new RTL (bench in ``signoff run`` with ``--only
        design,bench``, regs unit test from four start states at revision 1
-       and one at revision 14). The layout of this RTL is not built yet
+       and one at revision 14). The tie pairs are placed in
+       ``top-finish-8``, and the bench's ``ID`` read passes in
+       ``top-signoff-8``

@@ -994,7 +994,7 @@ then on. The last change before the freeze moved the negation of the
 correlator terms into the adder tree, after the tile's first sign-off run
 missed setup by 0.488 ns on the tap fanout.
 
-Two changes came after the freeze. In the first, sign-off run
+Three changes came after the freeze. In the first, sign-off run
 ``top-signoff-3`` missed setup by 7.497 ns on the statistics update between the two statistics
 macros, and each macro now has its own update datapath (see Statistics).
 The change adds 225 flops and a clock gate to the top. The outline stays
@@ -1064,6 +1064,12 @@ The second change gave ``ID`` its metal revision field (see Metal revision),
 because the review of version 1.0 found no way to mark a metal revision. It
 adds eight tie cells to the top, 58 um\ :sup:`2` at 7.26 um\ :sup:`2` each
 by the kit's Liberty, and the register still reads 0x4243_4531.
+
+The third change drops a ``STATS_CMD`` that the statistics pipeline has not
+yet taken when the core side sees its request fall (see Register reset
+alone), because a testbench case found such a command, cut by a register
+reset during the sweep, made when the sweep ended. It adds no flop, and
+synthesis of the top gives 36,889 cells against 36,706 before it.
 
 
 Cell counts

@@ -103,18 +103,18 @@ left (``top-finish-8``).
    * - Worst pin capacitance against its limit
      - 266.7 fF against 300
      - none over; ``tpl_wdata[4]`` buffered
-   * - Port skew (ns)
-     - 0.149
-     - 0.193
+   * - Port skew, ``core_clk`` at slow, functional / shift (ns)
+     - 0.149 / 0.217
+     - 0.142 / 0.193
    * - Cells (sign-off's placed cells)
      - 37,560
      - 37,936
    * - Cell area (um2)
      - 909,987
      - 922,492
-   * - Utilization, final
+   * - Utilization, final (``make utilization-stages``)
      - 51.5%
-     - 51.8%
+     - 51.7%
    * - IR drop, worst rail / summed over the levels (VDD, VSS)
      - 0.081% / 0.733%, 0.689%
      - 0.083% / 0.863%, 0.744%
@@ -137,7 +137,8 @@ passed, ``record`` not applicable in a recording run) and on ``bce_top``
 (``top-signoff-8``, 31 checks passed, ``rebuilt`` and ``levels`` included),
 and every project check passed: scan shift through chains of 584 to 586
 flops and one of 87, the four-state reset simulation, 9 cycles of latency
-on every tile, the Liberty check at 0.00 ps on every arc compared, idle
+on every tile, the Liberty check at 0.00 ps on every arc compared but the
+top's hold arcs at typical (0.01 ps, against a tolerance of 5 ps), idle
 power 10.70% of full load and the summed IR drop above. The run wrote
 ``runs/signoff.csv``.
 
