@@ -87,6 +87,13 @@ Closed:
   and a row in the review table: the statistics update datapath per macro,
   and the hold's guard, which a replacement now restarts and a flush leaves
   running.
+- After 1.1: a register reset drops a `STATS_CMD` that the statistics
+  pipeline has not yet taken, whether it waits for the sweep or behind a
+  hit in the release queue, with a bench case that fails on 1.1's RTL and
+  unit cases for both waits (`runs/stats_cmd_drop_1.rst`). The top was laid
+  out again (`top-finish-8`) and its ECO stage repairs the pins that the
+  ECO's own routing takes over their capacitance or slew limit. Both levels
+  give SIGNOFF PASS in `make signoff` on these layouts.
 - The tile signed off. A soft partial placement blockage at the north end
   of its pin span holds global placement to 40% there, and its repairs use
   no one-drive buffer, which took flat timing from -0.011 to +0.137 ns
@@ -99,8 +106,9 @@ Closed:
   which cleared the last capacitance misses (`runs/top_route_5.rst`). Its
   outputs are driven by two-drive buffers at their pins (1.1).
 - Flat timing across the hierarchy passes at every corner and mode.
-- Hand-off views of both levels in `handoff/`, rebuilt by the release run
-  and passing their `[[rebuilt]]` checks.
+- Hand-off views of both levels in `handoff/`: the tile's rebuilt
+  unchanged, the top's Liberty views written from `top-finish-8`, both
+  passing their `[[rebuilt]]` checks.
 - Version 1.0: the release run on a clean checkout (`runs/release_run_2.rst`).
 - Version 1.1: every port buffer fixed at its own pin, held there by the
   floorplan check, whose bound the specification derives
@@ -117,9 +125,19 @@ Closed:
 
 Open (nothing is in `signoff/pending`):
 
-- The top's cell count (37,560 by the flow's count, 1,156 of them spare
+- The changes after 1.1 have had no release run: no clean clone, no
+  `signoff run --release`.
+- The top's cell count (37,936 by the flow's count, 1,156 of them spare
   cells and their ties) is over the ceiling of 34,000; `signoff`'s size
   check passes.
+- Flat hold at the slow corner is +0.010 ns, on the write data of the first
+  statistics macro, where the top's own sign-off run reads no hold slack
+  under +0.051 ns. The flat check times the flow's extraction, and the
+  difference between the two was not examined.
+- The bench's case of a `STATS_CMD` cut while hits pass through the release
+  queue cannot tell from the ports whether the command waited behind a hit,
+  so it accepts either outcome and passes on 1.1's RTL too. The drop behind
+  the queue is tested in the register and statistics unit tests only.
 - The Liberty check now compares the views with the same timer that timed
   their clock-to-output tables, so for those arcs it shows that the
   re-timing worked rather than testing an independent model. At loads of a
