@@ -34,7 +34,8 @@ These changes are not released. No release run has been made of them.
 
 ``make signoff`` on ``tile-finish-12`` (equal to ``tile-finish-11``) and
 ``top-finish-8`` gives SIGNOFF PASS at both levels, and every project check
-passes. Top setup is +0.457 ns and hold +0.051 ns at the worst corner
+passes. A second ``signoff run`` of each level, with the new sign-off record
+committed, passes its ``record`` check too. Top setup is +0.457 ns and hold +0.051 ns at the worst corner
 (``top-signoff-8``). The top's Liberty views in ``handoff/`` are those of
 ``top-finish-8``; the LEF views of both levels and the tile's Liberty views
 are unchanged.

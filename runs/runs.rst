@@ -1058,3 +1058,15 @@ clock-tree or earlier views and are not kept.
      - 19,767 / 37,936
      - 301,706 / 922,492
      - stats_cmd_drop_1.rst
+   * - tile-signoff-10, top-signoff-9
+     - 95d2b90
+     - both
+     - signoff run on each level with its own --out, after the record was committed: SIGNOFF PASS (30 and 32 checks, record included); figures equal to tile-signoff-9 and top-signoff-8
+     - +0.327 / +0.457
+     - 0
+     - +0.048 / +0.052
+     - 0
+     - 0
+     - 19,767 / 37,936
+     - 301,706 / 922,492
+     - stats_cmd_drop_1.rst

@@ -132,7 +132,7 @@ Sign-off
 --------
 
 ``make signoff`` on these layouts, with ``--record`` given to both levels'
-runs, gave SIGNOFF PASS on ``bce_tile`` (``tile-signoff-9``, 29 checks
+runs (``make signoff SIGNOFF_JOBS="8 --record"``), gave SIGNOFF PASS on ``bce_tile`` (``tile-signoff-9``, 29 checks
 passed, ``record`` not applicable in a recording run) and on ``bce_top``
 (``top-signoff-8``, 31 checks passed, ``rebuilt`` and ``levels`` included),
 and every project check passed: scan shift through chains of 584 to 586
@@ -140,7 +140,11 @@ flops and one of 87, the four-state reset simulation, 9 cycles of latency
 on every tile, the Liberty check at 0.00 ps on every arc compared but the
 top's hold arcs at typical (0.01 ps, against a tolerance of 5 ps), idle
 power 10.70% of full load and the summed IR drop above. The run wrote
-``runs/signoff.csv``.
+``runs/signoff.csv``. With the record committed (95d2b90), ``signoff run``
+on each level in a folder of its own gave SIGNOFF PASS again:
+``tile-signoff-10`` with 30 checks passed and ``top-signoff-9`` with 32,
+``record`` included in both, every figure equal to the recording run's but
+the simulator's time.
 
 Not run: a release run (``make release``) on a clean clone. The layouts come
 from this build folder, in which the tile was rebuilt from an empty folder

@@ -44,14 +44,17 @@ The tile's RTL is unchanged, and its rebuild, `tile-finish-12`, is byte for
 byte `tile-finish-11`. The figures come from `make signoff` in a working
 build of commit 5fa3816, with `signoff run --record` on both levels
 (`tile-signoff-9`, `top-signoff-8`) and the project checks of the same run,
-and from `make port-wires` on the same layouts. This was not a release run,
+and from `make port-wires` on the same layouts. Once the record was
+committed (95d2b90), `signoff run` on each level in a folder of its own
+(`tile-signoff-10`, `top-signoff-9`) gave SIGNOFF PASS with the same
+figures and its `record` check passing. This was not a release run,
 and `signoff run --release` was not run on these layouts
 (`runs/stats_cmd_drop_1.rst`).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` included; `record` wrote the run's figures to `runs/signoff.csv` | tile-signoff-9 |
-| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, `rebuilt` and `levels` included; `record` as for the tile | top-signoff-8 |
+| Sign-off, bce_tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, `rebuilt` included, in the recording run; SIGNOFF PASS, 30 checks passed, `record` included, in a second run at 95d2b90 | tile-signoff-9, tile-signoff-10 |
+| Sign-off, bce_top | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, `rebuilt` and `levels` included, in the recording run; SIGNOFF PASS, 32 checks passed, `record` included, in a second run at 95d2b90 | top-signoff-8, top-signoff-9 |
 | Setup, bce_tile, func, slow / typical / fast | 0 | +0.327 / +1.500 / +2.150 ns | tile-signoff-9 |
 | Hold, bce_tile, slow / typical / fast | 0 | +0.201 / +0.105 / +0.048 ns | tile-signoff-9 |
 | Setup, bce_top, func, slow / typical / fast | 0 | +0.457 / +1.763 / +2.412 ns; shift met by over 25 ns | top-signoff-8 |
